@@ -83,7 +83,9 @@ Fabric port
 
 Timed on ``clk_core``. A beat is transferred at a rising edge at which
 ``fab_valid`` and ``fab_ready`` are both high. Once ``fab_valid`` is high it
-stays high, with the payload unchanged, until the beat is transferred.
+stays high, with the payload unchanged, until the beat is transferred. While
+``fab_valid`` is low, ``fab_hdr``, ``fab_data`` and ``fab_be`` carry no
+defined value.
 
 .. list-table::
    :header-rows: 1

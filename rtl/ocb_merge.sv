@@ -374,8 +374,12 @@ module ocb_merge
   end
 
   // output and skid registers
-  assign out_load  = (skid_valid || granted) && (!out_valid || fab_ready);
-  assign skid_load = granted && out_valid && !fab_ready;
+  // The clock gates sit near the root of their trees, so their enables leave
+  // out the grant, which settles at the end of the cycle. The output register
+  // loads whenever it is free and the skid register whenever the output stalls
+  // with the skid empty. An empty gather loads zeros.
+  assign out_load  = !out_valid || fab_ready;
+  assign skid_load = out_valid && !fab_ready && !skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
