@@ -44,9 +44,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 
-# clock tree
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export OCB_SDC = $(FLOW_DIR)/sdc/ocb_func.sdc
-export HOLD_SLACK_MARGIN = 10
+# The settings of the clock tree and later stages stand in their own file, so
+# that a change there leaves synthesis, floorplan and placement as they are.
+include $(FLOW_DIR)/config_route.mk

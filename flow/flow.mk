@@ -13,9 +13,17 @@ FLOW_RTL ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json,sys; print
 # DFFHQx4 has no scan twin and is barred, so every flop maps to DFFHQNx1.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_SETTINGS = NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)' 'VERILOG_FILES=$(FLOW_RTL)' $(FLOW_ARGS)
+# From the clock tree on, the hold buffers HB1xp67 to HB4xp67 are allowed: they
+# give several times the delay of a BUFx2 for its area. The other weak cells
+# stay barred.
+FLOW_DONT_USE_LATE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_SETTINGS_LATE = NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE_LATE)' 'VERILOG_FILES=$(FLOW_RTL)' $(FLOW_ARGS)
 # ORFS runs the steps of a stage as targets of one make, so it must not run in parallel.
-FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
-  FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(FLOW_WORK) $(FLOW_SETTINGS)
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(FLOW_WORK)
+FLOW_ORFS = $(FLOW_MAKE) $(FLOW_SETTINGS)
+FLOW_ORFS_LATE = $(FLOW_MAKE) $(FLOW_SETTINGS_LATE)
 FLOW_OPENROAD = openroad -no_init -threads 8 -exit
 
 # Each stage is redone when the hash of its inputs, and of the stages before it,
@@ -26,14 +34,18 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(FLOW_DIR)/scripts/die_size.tc
   $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/pdn.tcl
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_DIR)/scripts/scan_stitch.tcl \
   $(FLOW_DIR)/scripts/repair_setup.tcl $(FLOW_DIR)/scripts/connect_supplies.tcl
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/sdc/ocb_flow.sdc \
+  $(FLOW_DIR)/scripts/cts_pre.tcl $(FLOW_DIR)/scripts/cts_post.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha $(FLOW_DIR)/scripts/read_sdc.tcl
+FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha $(FLOW_DIR)/scripts/final_pre.tcl
 
 define flow_hash
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_SETTINGS)"; cat $(1); } | sha256sum > $@.new
+	@{ echo "$(FLOW_SETTINGS)$(if $(2), $(2))"; cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place flow_force
+.PHONY: synth floorplan place cts grt route finish flow_force
 flow_force:
 
 $(FLOW_STAMPS)/synth.sha: flow_force
@@ -45,9 +57,22 @@ $(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha flow_force
 $(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha flow_force
 	$(call flow_hash,$(FLOW_PLACE_INPUTS))
 
+$(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha flow_force
+	$(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_SETTINGS_LATE))
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/cts.sha flow_force
+	$(call flow_hash,$(FLOW_ROUTE_INPUTS))
+
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha flow_force
+	$(call flow_hash,$(FLOW_FINISH_INPUTS))
+
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.gds
 
 # The scan swap runs in a session of its own, without constraints, so that no
 # exception loses a pin of a replaced flop. The names stay, so the SDC still holds.
@@ -61,6 +86,25 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha | $(FLOW_RESULTS)/
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha | $(FLOW_RESULTS)/2_floorplan.odb
 	$(FLOW_ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ORFS_LATE) do-cts
+
+# Global route is a database of its own, so that a change to detailed routing
+# starts from it.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_ORFS_LATE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.sha | $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_ORFS_LATE) do-finish do-gds
+
+# One step of the flow by its ORFS name, for trials in a work folder of their
+# own: make flow-step-do-cts FLOW_WORK=build/trial
+flow-step-%:
+	$(FLOW_ORFS_LATE) $*
 
 # checks and reports on the placed design
 .PHONY: place-check place-report

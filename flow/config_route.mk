@@ -1,0 +1,24 @@
+# Clock tree, routing and finishing settings, included by config.mk.
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export OCB_SDC = $(FLOW_DIR)/sdc/ocb_flow.sdc
+export HOLD_SLACK_MARGIN = 10
+# One buffer type on M5. SLVT buffers keep the core tree under 350 ps at SS,
+# where LVT ones gave 367 ps.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_SL
+# Each register file gets a clock buffer of its own (cts_post.tcl). The write
+# clock's is fed one level above the leaves, which clocks the write port about
+# 10 ps early at FF and saves most of the hold buffers on the write inputs. The
+# read clock's is fed beside a leaf, since one level up spread the read clocks
+# by 70 ps.
+export OCB_MACRO_CLOCK_LEVELS = wclk 1 rclk 0
+# The flow's metric reports are left out; the project's own reports follow.
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/read_sdc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl
