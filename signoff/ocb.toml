@@ -1,4 +1,4 @@
-include = "signoff/ocb.limits.toml"
+include = ["signoff/ocb.limits.toml", "signoff/ocb.sources.toml"]
 design = "design.json"
 patience = 4
 
