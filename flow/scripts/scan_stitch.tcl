@@ -21,8 +21,12 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each domain is cut into vertical stripes of equal count, one for each chain,
-# and a chain runs through its stripe in bands of 5 um, alternately east and west.
+# Each domain is cut into vertical stripes of equal count, one for each chain.
+# In a stripe, the flops of one clock net (a clock gate's output, or the
+# domain's ungated clock) are taken together, nearest group first, and a
+# chain runs through a group in bands of 5 um, alternately east and west.
+# Neighbours on a chain then share a branch of the tree, and their scan paths
+# need no hold buffers for the skew between branches.
 proc order_chains {flops count} {
   set band [ord::microns_to_dbu 5.0]
   set located {}
@@ -34,15 +38,29 @@ proc order_chains {flops count} {
   set total [llength $located]
   for {set chain 0} {$chain < $count} {incr chain} {
     set stripe [lrange $located [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set rows {}
+    foreach entry $stripe {
+      lassign $entry x y inst
+      dict lappend rows [[[$inst findITerm CLK] getNet] getName] [expr {$y / $band}]
+    }
+    set rank {}
+    dict for {group values} $rows {
+      dict set rank $group [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    }
     set banded {}
     foreach entry $stripe {
       lassign $entry x y inst
       set row [expr {$y / $band}]
-      lappend banded [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+      set group [[[$inst findITerm CLK] getNet] getName]
+      lappend banded [list [dict get $rank $group] $group $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
+    set banded [lsort -integer -index 3 $banded]
+    set banded [lsort -integer -index 2 $banded]
+    set banded [lsort -index 1 $banded]
+    set banded [lsort -real -index 0 $banded]
     set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] {
-      lappend ordered [lindex $entry 2]
+    foreach entry $banded {
+      lappend ordered [lindex $entry 4]
     }
     lappend chains $ordered
   }
