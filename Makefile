@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 SIGNOFF := signoff run signoff/ocb.toml -j 8
 
-.PHONY: all test bench model early floorplan-test ci-flow signoff clean
+.PHONY: all test bench model early floorplan-test power-sources scan-place ci-flow signoff own-checks clean
 
 all: place
 
@@ -23,12 +23,37 @@ early: $(PLACED_ODB)
 floorplan-test: $(PLACED_ODB)
 	tests/cases/floorplan/run.sh
 
-ci-flow: place place-check floorplan-test early
+# The supply feed points of the drop analysis follow the floorplan's grid. The
+# committed list must match the one that the floorplan gives.
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	ODB=$< OUT=build/ocb.sources.toml openroad -no_init -exit scripts/power_sources.tcl
+	diff signoff/ocb.sources.toml build/ocb.sources.toml
 
-# The flow ends at placement for now, so this run stops at the checks that need a
-# routed database and reports them as failed.
-signoff: place
-	$(SIGNOFF) --out build/signoff/full
+# scan shift and reset simulations of the placed netlist, and their failing cases
+scan-place: $(PLACED_ODB)
+	scripts/scan_shift.py $(PLACED_ODB) --work build/scan/place/shift
+	scripts/reset_xcheck.py build/scan/place/shift/3_place.v --work build/scan/place/xcheck
+	tests/cases/scan/run.sh build/scan/place/shift/3_place.v
+	tests/cases/xcheck/run.sh build/scan/place/shift/3_place.v
+
+ci-flow: place place-check floorplan-test early power-sources scan-place
+
+# The whole sign-off of the final database, then the project's own checks of
+# what the command does not measure. Both always run.
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+
+signoff: finish
+	status=0; \
+	$(SIGNOFF) --out build/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: finish
+	status=0; \
+	scripts/scan_shift.py $(FINAL_NETLIST) --work build/scan/final/shift || status=1; \
+	scripts/reset_xcheck.py $(FINAL_NETLIST) --work build/scan/final/xcheck || status=1; \
+	scripts/measure.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

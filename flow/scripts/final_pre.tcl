@@ -3,5 +3,7 @@
 # extraction rules, in ohm per square.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set ::clock_tree_built 1
-source $::env(OCB_SDC)
+# The SDC is not sourced again here. The constraints written by the fill step
+# already carry the built tree's reference pins by name; sourcing it again
+# made the final report's power analysis stop with ORD-2018 (a reference pin
+# that is no longer a pin) in run r08.
