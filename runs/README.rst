@@ -6,7 +6,9 @@ setup at SS in the ``func`` mode after detailed placement, with scan flops,
 clock gates, 5% OCV, 10% on the register files and 30 ps of uncertainty, and
 ideal clocks. Hold is not judged before the clock tree. Overflow is that of
 the global route run for the congestion report after placement. DRC is not
-run before routing. Area is the standard-cell area after placement.
+run before routing. Area is the standard-cell area after placement. From
+r07 on, the columns give the stage named, and the run record says which
+tool read each figure.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +93,43 @@ run before routing. Area is the standard-cell area after placement.
      - not run
      - not kept
      - `r05 <r05_clock_tree_hooks.rst>`_
+   * - r06
+     - d98de60 with trial hooks
+     - clock tree, stopped in hold repair
+     - -31 (flow, after the tree)
+     - \-
+     - 9,055 endpoints; ran out of buffers at 8,819
+     - not run
+     - not run
+     - not kept
+     - `r06 <r06_register_files_on_trunk_nets.rst>`_
+   * - r07
+     - f3ddde3, chains of d98de60
+     - global route
+     - +0.9 (flow estimate, after the tree)
+     - \-
+     - 4,594 + 5,367 hold buffers
+     - 0
+     - not run
+     - not kept
+     - `r07 <r07_location_ordered_chains.rst>`_
+   * - r08
+     - 1c4e5fc (sign-off 3b1977d)
+     - GDS and full sign-off
+     - -211.0 (sign-off, SS, scan_en)
+     - -208,700
+     - -131 ps SS, -93 ps FF (scan_en)
+     - 0
+     - grid vias; 1 short
+     - 6,933.8 (sign-off)
+     - `r08 <r08_first_full_pass.rst>`_
+   * - r09
+     - 1c4e5fc with an uncommitted SDC
+     - global route, stopped
+     - -29.6 (flow, after the tree)
+     - \-
+     - -198 ps on SE pins, not converging
+     - not reached
+     - not run
+     - not kept
+     - `r09 <r09_scan_enable_timed.rst>`_
