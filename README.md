@@ -69,6 +69,13 @@ the limits file is the specification's and is not edited here.
 | DRC | no class beyond a stock block's | M8.S.1 and V8.S.1-2 in the grid's vias | r08 sign-off | missed |
 | LVS | clean | the same VDD to VSS short | r08 sign-off | missed |
 
+Run r08 was built through the same stage recipes as `make signoff`
+(`make grt`, then the route, finish and GDS steps), from a placement in a
+work folder of its own, and its final report stopped before the fix of
+commit 3b1977d; that fix was run on a copy of r08's routed database and
+gave the final database and GDS. `make signoff` itself has **not** yet run
+end to end from a clean checkout: that is open.
+
 Open items and their reasons are listed in `signoff/pending`. Runs that
 decided something are recorded in `runs/` (r07 to r09 this pass).
 
