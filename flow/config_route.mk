@@ -33,8 +33,12 @@ export OCB_EARLY_LEAF_ROUNDS = 3
 export SKIP_REPORT_METRICS = 1
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 # The router writes its violations after every iteration, so that the first
 # iterations show where routing is hard.
+# These arguments replace the flow's own list, of which only
+# DETAILED_ROUTE_END_ITERATION is then left out; its value in the flow is 64,
+# the router's own default.
 export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 # Global route starts from the clock tree's constraints as written, whose port
 # budgets count from reference pins of the built tree and follow its arrivals.

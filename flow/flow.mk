@@ -44,7 +44,7 @@ FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_DIR)/scripts/scan_stitch
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/sdc/ocb_flow.sdc \
   $(FLOW_DIR)/scripts/cts_pre.tcl $(FLOW_DIR)/scripts/gate_clones.tcl \
   $(FLOW_DIR)/scripts/cts_post.tcl
-FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha $(FLOW_DIR)/scripts/grt_pre.tcl
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha $(FLOW_DIR)/scripts/final_pre.tcl
 
 define flow_hash

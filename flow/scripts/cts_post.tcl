@@ -193,8 +193,24 @@ for {set round 0} {$round < $::env(OCB_EARLY_LEAF_ROUNDS)} {incr round} {
     if {$earliest >= $floor || $last + $::env(OCB_EARLY_LEAF_STEP) > $latest} {
       continue
     }
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
+    # The buffer stands at the centre of its flip-flops, so that the leaf net
+    # stays short and the longer wire, to the buffer's input, has one load.
+    # Beside its driver, as until run r18, it drove up to 25 um of wire to
+    # six flip-flops, which slewed 111 ps at TT at sign-off
+    # (clknet_delay_3428479).
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        incr loads
+      }
+    }
+    set x [expr {$x / $loads}]
+    set y [expr {$y / $loads}]
     insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [ocb_clock_pins $net] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clkbuf_delay_$delay_count -net_name clknet_delay_$delay_count

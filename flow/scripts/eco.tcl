@@ -102,6 +102,8 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 3
 # and with the global routes as source it crashes on routed nets.
 set cells_before [eco_cells $block]
 set pins_before [eco_net_pins $block]
+# The clock's routing layers are not kept in the database (grt_pre.tcl).
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 log_cmd global_route -start_incremental
 est::set_parasitics_src placement
 if {$violations > 0} {
@@ -229,8 +231,10 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # A pin without an access point (DRT-1231) can stop the router on a net that
 # was not touched. The wires of the nets that the message names are then
 # destroyed as well and the route is run again.
+# With no net changed the router is not run: even then it walks the whole
+# die, which took longer than 35 minutes in run r19.
 set attempts 0
-while {[catch {eco_step detailed_route detailed_route {*}$route_args} message]} {
+while {$rerouted > 0 && [catch {eco_step detailed_route detailed_route {*}$route_args} message]} {
   incr attempts
   set nets {}
   foreach word [regexp -all -inline {[^\s,;:']+} $message] {
@@ -255,7 +259,7 @@ while {[catch {eco_step detailed_route detailed_route {*}$route_args} message]} 
     }
   }
 }
-set drc [drt::detailed_route_num_drvs]
+set drc [expr {$rerouted > 0 ? [drt::detailed_route_num_drvs] : 0}]
 if {$drc > 0} {
   error "ECO: $drc routing violations remain"
 }
@@ -288,7 +292,11 @@ foreach corner [sta::scenes] {
 lassign [dict get $eco_limits before] slews_before caps_before
 lassign [dict get $eco_limits after] slews_after caps_after
 puts "  slew violations $slews_before -> $slews_after, capacitance $caps_before -> $caps_after"
-puts "  routing violations: $drc"
+if {$rerouted > 0} {
+  puts "  routing violations: $drc"
+} else {
+  puts "  routing violations: the router was not run, since no net changed"
+}
 foreach {name seconds} $eco_times {
   puts [format "  %s: %.0f s" $name $seconds]
 }
