@@ -17,6 +17,9 @@ export OCB_CLOCK_GATE_CELL = ICGx3_ASAP7_75t_SL
 export OCB_GATE_GROUP = 64
 export OCB_GATE_CLONE_SCRIPT = $(FLOW_DIR)/scripts/gate_clones.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_SL
+# A leaf buffer further than this, in um, from the centre of its flip-flops
+# is moved there (cts_post.tcl).
+export OCB_LEAF_MOVE = 5
 # Each register file gets a clock buffer of its own (cts_post.tcl). The write
 # clock's is fed one level above the leaves, which clocks the write port about
 # 10 ps early at FF and saves most of the hold buffers on the write inputs. The

@@ -1,5 +1,6 @@
 # After the clock tree.
 #
+# 0. Leaf buffers that stand far from their flip-flops are moved to them.
 # 1. The register files' clock pins, taken off in cts_pre.tcl, are hung on the
 #    register tree of their clock. Each gets a buffer of its own at its pin,
 #    fed from the input net of the nearest leaf buffer, or from the net some
@@ -59,6 +60,59 @@ proc ocb_driver_buffer {net} {
 
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+
+# 0. Leaf buffers to their flip-flops.
+# The tree builder leaves a leaf buffer at a branch point of its tree, which
+# in run r18 stood up to 24 um from the flip-flops that it drives: the leaf
+# net with the worst clock slew at sign-off (114.0 ps at TT,
+# clknet_2_0__leaf_u_merge.out_clk_clone_4) ran from a buffer at x = 101 um
+# to 14 flip-flops at x = 78 to 81 um, in about 100 um of wire. A buffer that
+# drives flip-flops alone, more than OCB_LEAF_MOVE um from their centre, is
+# moved there, so that the long wire carries one load, the buffer's input.
+set leaf_moves 0
+set leaf_farthest 0.0
+foreach inst [$block getInsts] {
+  if {![string match BUFx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
+    continue
+  }
+  set x 0
+  set y 0
+  set flops 0
+  set others 0
+  foreach iterm [$out getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      incr flops
+    } else {
+      incr others
+    }
+  }
+  if {!$flops || $others} {
+    continue
+  }
+  set x [expr {$x / $flops}]
+  set y [expr {$y / $flops}]
+  set box [$inst getBBox]
+  set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+  if {$distance <= $::env(OCB_LEAF_MOVE)} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  incr leaf_moves
+  set leaf_farthest [expr {max($leaf_farthest, $distance)}]
+}
+puts [format "OCB: %d leaf buffers moved to their flip-flops, the farthest by %.1f um" $leaf_moves $leaf_farthest]
 set leaves_of {}
 set index 0
 foreach entry $::ocb_macro_clock_pins {
