@@ -17,8 +17,11 @@ export OCB_CLOCK_GATE_CELL = ICGx3_ASAP7_75t_SL
 export OCB_GATE_GROUP = 64
 export OCB_GATE_CLONE_SCRIPT = $(FLOW_DIR)/scripts/gate_clones.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_SL
-# A leaf buffer further than this, in um, from the centre of its flip-flops
-# is moved there (cts_post.tcl).
+# The flip-flops of a leaf buffer are split into groups that span at most
+# OCB_LEAF_SPREAD um (width plus height), each with a buffer of its own, and
+# a leaf buffer further than OCB_LEAF_MOVE um from the centre of its group is
+# moved there (cts_post.tcl).
+export OCB_LEAF_SPREAD = 20
 export OCB_LEAF_MOVE = 5
 # Each register file gets a clock buffer of its own (cts_post.tcl). The write
 # clock's is fed one level above the leaves, which clocks the write port about
@@ -36,7 +39,6 @@ export OCB_EARLY_LEAF_ROUNDS = 3
 export SKIP_REPORT_METRICS = 1
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 # The router writes its violations after every iteration, so that the first
 # iterations show where routing is hard.
 # These arguments replace the flow's own list, of which only

@@ -21,7 +21,7 @@ eco: $(FLOW_RESULTS)/5_2_eco.odb
 $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/5_2_route.odb
 	rm -f $@
 	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
-	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco || { rm -f $@; exit 1; }
+	$(FLOW_ORFS_LATE) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco || { rm -f $@; exit 1; }
 	test -f $@
 
 # The fill step reads the ECO's database. The flow then copies its result and

@@ -44,7 +44,7 @@ FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_DIR)/scripts/scan_stitch
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/sdc/ocb_flow.sdc \
   $(FLOW_DIR)/scripts/cts_pre.tcl $(FLOW_DIR)/scripts/gate_clones.tcl \
   $(FLOW_DIR)/scripts/cts_post.tcl
-FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha $(FLOW_DIR)/scripts/grt_pre.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha $(FLOW_DIR)/scripts/final_pre.tcl
 
 define flow_hash
@@ -69,7 +69,7 @@ $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha flow_force
 	$(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_SETTINGS_LATE))
 
 $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/cts.sha flow_force
-	$(call flow_hash,$(FLOW_ROUTE_INPUTS))
+	$(call flow_hash,$(FLOW_ROUTE_INPUTS),FLOW_ROUTE_CORES=$(FLOW_ROUTE_CORES))
 
 $(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/eco.sha flow_force
 	$(call flow_hash,$(FLOW_FINISH_INPUTS))
@@ -104,8 +104,12 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_ORFS_LATE) do-5_1_grt
 
+# The detailed router is most of the run (four hours at eight threads in run
+# r19) and runs alone, so it gets more threads. The count stays fixed, since
+# the router's result depends on it.
+FLOW_ROUTE_CORES = 14
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_ORFS_LATE) do-5_2_route
+	$(FLOW_ORFS_LATE) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route
 
 # The ECO on the routed database and the fill after it (flow/eco.mk).
 include $(FLOW_DIR)/eco.mk

@@ -1,6 +1,7 @@
 # After the clock tree.
 #
-# 0. Leaf buffers that stand far from their flip-flops are moved to them.
+# 0. Leaf nets that spread far are split, and leaf buffers moved to their
+#    flip-flops.
 # 1. The register files' clock pins, taken off in cts_pre.tcl, are hung on the
 #    register tree of their clock. Each gets a buffer of its own at its pin,
 #    fed from the input net of the nearest leaf buffer, or from the net some
@@ -61,16 +62,74 @@ proc ocb_driver_buffer {net} {
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 
-# 0. Leaf buffers to their flip-flops.
-# The tree builder leaves a leaf buffer at a branch point of its tree, which
-# in run r18 stood up to 24 um from the flip-flops that it drives: the leaf
-# net with the worst clock slew at sign-off (114.0 ps at TT,
-# clknet_2_0__leaf_u_merge.out_clk_clone_4) ran from a buffer at x = 101 um
-# to 14 flip-flops at x = 78 to 81 um, in about 100 um of wire. A buffer that
-# drives flip-flops alone, more than OCB_LEAF_MOVE um from their centre, is
-# moved there, so that the long wire carries one load, the buffer's input.
-set leaf_moves 0
-set leaf_farthest 0.0
+# 0. Leaf nets split by location, and their buffers at their flip-flops.
+# The tree builder leaves a leaf buffer at a branch point of its tree, and
+# below a clock gate it ends the tree at up to 15 flip-flops a branch,
+# however far apart they stand. The leaf nets are routed on the signal
+# layers, from M2 up (the clock's layers, M4 to M7, hold for the nets above
+# the leaves only), and in run r18 these nets gave every clock slew over the
+# limit at sign-off: 114.0 ps at TT on clknet_2_0__leaf_u_merge.out_clk_clone_4,
+# driven from 24 um away, and up to 108 ps on leaf nets of the line buffers
+# whose 6 to 10 flip-flops spread over up to 26 x 37 um. Here the flip-flops
+# of a leaf buffer are split by recursive halving along the longer side until
+# each group spans at most OCB_LEAF_SPREAD um (width plus height). The first
+# group keeps the buffer, each other group gets a copy of it on the same
+# input net, and each buffer stands at the centre of its group if that is
+# more than OCB_LEAF_MOVE um away. A dummy load that the tree builder hung
+# on the net moves with the buffer. The level count stays as it was.
+proc ocb_split_spread {iterms limit} {
+  if {[llength $iterms] <= 1} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= [ord::microns_to_dbu $limit]} {
+    return [list $iterms]
+  }
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list $iterm [expr {$width >= $height ? $x : $y}]]
+  }
+  set sorted [lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [ocb_split_spread [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [ocb_split_spread [lrange $sorted $half end] $limit]]
+}
+
+proc ocb_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Moves a cell's centre to a point, and the cells in $followers by the same
+# step. Returns the distance moved in um.
+proc ocb_move_to {inst point followers} {
+  lassign $point x y
+  set box [$inst getBBox]
+  set dx [expr {$x - ([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {$y - ([$box yMin] + [$box yMax]) / 2}]
+  foreach cell [concat [list $inst] $followers] {
+    lassign [$cell getLocation] cx cy
+    $cell setLocation [expr {$cx + $dx}] [expr {$cy + $dy}]
+    $cell setPlacementStatus PLACED
+  }
+  return [ord::dbu_to_microns [expr {abs($dx) + abs($dy)}]]
+}
+
+set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUFx* [[$inst getMaster] getName]]} {
     continue
@@ -79,40 +138,73 @@ foreach inst [$block getInsts] {
   if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
     continue
   }
-  set x 0
-  set y 0
-  set flops 0
+  set flops {}
+  set dummies {}
   set others 0
   foreach iterm [$out getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
-    if {[regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-      incr flops
+    set sink [$iterm getInst]
+    if {[regexp {^S?DFF|^SDF} [[$sink getMaster] getName]]} {
+      lappend flops $iterm
+    } elseif {[string match clkload* [$sink getName]]} {
+      lappend dummies $sink
     } else {
       incr others
     }
   }
-  if {!$flops || $others} {
-    continue
+  if {[llength $flops] && !$others} {
+    lappend leaf_buffers [list $inst $flops $dummies]
   }
-  set x [expr {$x / $flops}]
-  set y [expr {$y / $flops}]
-  set box [$inst getBBox]
-  set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
-  if {$distance <= $::env(OCB_LEAF_MOVE)} {
-    continue
-  }
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  incr leaf_moves
-  set leaf_farthest [expr {max($leaf_farthest, $distance)}]
 }
-puts [format "OCB: %d leaf buffers moved to their flip-flops, the farthest by %.1f um" $leaf_moves $leaf_farthest]
+set leaf_moves 0
+set leaf_copies 0
+set leaf_split 0
+set leaf_farthest 0.0
+foreach entry $leaf_buffers {
+  lassign $entry inst flops dummies
+  set groups [ocb_split_spread $flops $::env(OCB_LEAF_SPREAD)]
+  set input [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  if {[llength $groups] > 1} {
+    incr leaf_split
+  }
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set driver $inst
+      set followers $dummies
+    } else {
+      set driver [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
+      set net [odb::dbNet_create $block "[$out getName]_split_$index"]
+      $net setSigType CLOCK
+      [$driver findITerm A] connect $input
+      [$driver findITerm Y] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $driver setLocation {*}[$inst getLocation]
+      set followers {}
+      incr leaf_copies
+    }
+    set centre [ocb_centre $group]
+    set box [$driver getBBox]
+    set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $centre 0]) \
+      + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $centre 1])}]]
+    if {$index > 0 || $distance > $::env(OCB_LEAF_MOVE)} {
+      ocb_move_to $driver $centre $followers
+      if {$index == 0} {
+        incr leaf_moves
+        set leaf_farthest [expr {max($leaf_farthest, $distance)}]
+      }
+    }
+    incr index
+  }
+}
+puts [format "OCB: %d leaf nets, %d split by %d more buffers, %d buffers moved to their flip-flops, the farthest by %.1f um" \
+  [llength $leaf_buffers] $leaf_split $leaf_copies $leaf_moves $leaf_farthest]
 set leaves_of {}
 set index 0
 foreach entry $::ocb_macro_clock_pins {

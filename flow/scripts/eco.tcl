@@ -102,8 +102,6 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 3
 # and with the global routes as source it crashes on routed nets.
 set cells_before [eco_cells $block]
 set pins_before [eco_net_pins $block]
-# The clock's routing layers are not kept in the database (grt_pre.tcl).
-source $::env(PRE_GLOBAL_ROUTE_TCL)
 log_cmd global_route -start_incremental
 est::set_parasitics_src placement
 if {$violations > 0} {
