@@ -233,3 +233,13 @@ tool read each figure.
      - 0 (24,502 after the router's first pass)
      - 7,212.8 (sign-off)
      - `r18 <r18_gate_clones_stopped.rst>`_
+   * - r20
+     - 96e0219, then 01fc888, clean clone
+     - stopped in detailed routing (iteration 1) for the leaf split of 8f9d3e1; trial t1 of the split at global route
+     - +37.9 (flow, global route, 45 ps margin)
+     - \-
+     - 3,633 hold buffers (tree and global route)
+     - 0
+     - 24,337 after the router's first pass
+     - 7,193.0 (own count, global route)
+     - `r20 <r20_leaf_nets.rst>`_

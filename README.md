@@ -47,6 +47,20 @@ extracted parasitics meets every clock target: `clk_core` 336.1 ps of
 insertion at SS and 68.0 / 62.7 ps of skew at SS / FF. The records are
 `runs/r18_gate_clones_stopped.rst` and `runs/r16_head_with_new_limits.rst`.
 
+**The clock-slew miss of r18 has its cause found and a fix at global
+route, not yet signed off.** The nets over the limit are leaf nets of the
+tree: the global router puts a net that drives flip-flops on the signal
+layers from M2 up (the clock's layers, M4 to M7, hold above the leaves
+only), and the tree builder left leaf buffers up to 24 um from their
+flip-flops and flip-flops of one leaf spread over up to 26 x 37 um.
+Commit 8f9d3e1 splits each leaf by location into groups of at most 20 um
+(width plus height), each with a BUFx12 at its centre: on a global route
+of that tree (trial t1 of run r20), the worst clock slew at TT reads
+25.9 ps and no pin is over 60, where r18's global route read 115.8 ps and
+117 pins (and its sign-off 114.0 ps and 116 pins). Run r21 (8f9d3e1, from
+r20's placement) was in detailed routing when this was written, and its
+sign-off has not run. The record is `runs/r20_leaf_nets.rst`.
+
 **RTL freeze: commit 688acc8.** The RTL has not changed since. **Outline,
 fixed at RTL freeze:** core 211.68 x 105.84 um, die 213.84 x 108.00 um,
 23,095 um², the limit's goal on `die_area_um2`.
@@ -72,7 +86,7 @@ Each figure names the run that made it and its commit. r18 is commit
 | Clock skew, `clk_core` | at most 80 ps | 68.0 ps at SS, 62.7 at FF (r16: 123.9 and 116.4) | r18, `scripts/measure.sh` on sign-off's SPEF | met |
 | Clock insertion and skew, `lclk0` to `lclk3` | at most 350 and 80 ps | at most 181.6 ps and 39.3 ps at SS | r18, `scripts/measure.sh` | met |
 | Port skew (sign-off) | at most 50 ps | met | r16 sign-off | met |
-| Clock slew (sign-off) | at most 60 ps | 114.0 ps at TT at 116 of 10,570 pins (r16: 86.3 ps at 3) | r18 sign-off | missed |
+| Clock slew (sign-off) | at most 60 ps | 114.0 ps at TT at 116 of 10,570 pins (r16: 86.3 ps at 3); 25.9 ps and no pin over 60 on global-route parasitics with the leaf split of 8f9d3e1 (trial t1, not a sign-off figure) | r18 sign-off; r20 trial t1 | missed |
 | Scheduled offsets | within 100 ps | largest 56.4 ps of 40 sinks | r18, `scripts/measure.sh` | met |
 | Hold-buffer area | at most 10% of cell area | 5.75% (4,061 cells) | r18, `scripts/measure.sh` | met |
 | SLVT share | at most 35% of instances | 8.41% | r18, `scripts/measure.sh` | met |
@@ -115,7 +129,16 @@ The views are not committed. They have not yet been built from a sign-off run of
 - The ECO stage on the routed database (`make eco`, run by
   `make signoff`) has not yet completed a run on this design: in run r19 it
   repaired 3 slew misses with 2 cells, and its incremental routing had not
-  ended at the stop.
+  ended at the stop. The router walks the whole die even for a few changed
+  nets (over 35 minutes for iteration 0 in r19); since 96e0219 it is not run
+  when no net changed.
+- The stage hashes of `flow/flow.mk` hold the flow's settings as passed to
+  ORFS, which name the RTL by absolute path, so a checkout at another path
+  rebuilds from synthesis even with unchanged inputs (run r20).
+- The leaf split of 8f9d3e1 adds 599 BUFx12 cells to the tree (trial t1),
+  and the latest `clk_core` arrival at placement rose from 348.0 to
+  354.1 ps on the tree builder's own estimate (329.3 ps on the own
+  measurement with placement parasitics, against 350).
 - The Murphi models stand in for a proof at small sizes only: two links, two
   epochs, queues of two headers and one or two line slots, and
   synchronizers as atomic copies. What each leaves out is in the
