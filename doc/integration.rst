@@ -329,8 +329,13 @@ The block is not signed off. Until it is, the items below stand, each in
   the ECO stage on the routed database repaired in run r19 ahead of its
   sign-off;
 - clock slew, 114.0 ps at TT at 116 clock pins (run r18; r16: 86.3 ps at
-  three);
+  three), on leaf nets of the tree routed on M2 and M3; the leaf split of
+  commit 8f9d3e1 reads 25.9 ps at global route (run r20, trial t1), and
+  its sign-off has not yet run. The split adds about 600 BUFx12 cells to
+  the tree, which the power figures of run r18 do not include;
 - the figures recorded in ``runs/signoff.csv`` are not yet those of the
   head;
 - the views and the offset table have not yet been built from a sign-off
-  run of the head (``runs/r13_offsets.rst`` is the last offset table).
+  run of the head (``runs/r13_offsets.rst`` is the last offset table). The
+  views of run r18 (835deec, the best complete database so far) were built
+  by ``make views`` in that run's folder; they are not a release.
