@@ -110,3 +110,19 @@ and on), each marker 0.054 um wide, and most of them between x = 67 and
 108 um, the centre of the die where the register files' read data cross
 the slices. This is issue 10's routing convergence item, and it is still
 open.
+
+What the pads take from M6, read from the floorplan database of this run
+(``via5_6_24_32_1_1_144_144`` and ``..._114_114``, 6,750 of them on VDD
+alone): each single-cut stack has an M6 pad of 46 x 54 nm, centred on its
+rail. The rails stand every 0.27 um, the M6 tracks every 0.064 um from
+0.016 um, with 0.032 um wires and 0.032 um spacing. Over the 32 rails of
+one period of the two grids, a pad comes closer than the spacing to 2.34
+M6 tracks on average (2 to 3), where a pad as tall as the wire would reach
+1.97. A column of stacks, under one M9 strap, has a stack on every other
+rail (those of the strap's net), so it closes about 2.3 of every 8.4 M6
+tracks, some 28%, to any wire that crosses it, and such columns stand
+every 2.7 um along the row; the pads on M4 and M2 do the same there. The global router counts M6 at
+31.3% less than its tracks. The next step for the router is a grid with
+fewer stack columns, or stacks only where their pads leave the tracks
+free, judged by its drop at sign-off (run r16: 1.29% against 2%); it has
+not been tried.
