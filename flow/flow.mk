@@ -104,10 +104,11 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_ORFS_LATE) do-5_1_grt
 
-# The detailed router is most of the run (four hours at eight threads in run
-# r19) and runs alone, so it gets more threads. The count stays fixed, since
-# the router's result depends on it.
-FLOW_ROUTE_CORES = 14
+# Threads of the detailed router and the ECO. Fourteen were tried in run r21
+# and gained nothing over eight: the first pass took 37.8 minutes against
+# 36.3 in run r20. The count stays fixed, since the router's result depends
+# on it.
+FLOW_ROUTE_CORES = 8
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS_LATE) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route
 

@@ -243,3 +243,13 @@ tool read each figure.
      - 24,337 after the router's first pass
      - 7,193.0 (own count, global route)
      - `r20 <r20_leaf_nets.rst>`_
+   * - r21
+     - 8f9d3e1, clean clone (r20's placement)
+     - detailed route, not finished at the stop (5,099 violations after iteration 1)
+     - +46.7 (flow, global route, 45 ps margin)
+     - \-
+     - 2,748 hold buffers (tree and global route)
+     - 0
+     - 26,910 after the router's first pass
+     - not counted
+     - `r21 <r21_leaf_split.rst>`_

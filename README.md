@@ -57,9 +57,12 @@ Commit 8f9d3e1 splits each leaf by location into groups of at most 20 um
 (width plus height), each with a BUFx12 at its centre: on a global route
 of that tree (trial t1 of run r20), the worst clock slew at TT reads
 25.9 ps and no pin is over 60, where r18's global route read 115.8 ps and
-117 pins (and its sign-off 114.0 ps and 116 pins). Run r21 (8f9d3e1, from
-r20's placement) was in detailed routing when this was written, and its
-sign-off has not run. The record is `runs/r20_leaf_nets.rst`.
+117 pins (and its sign-off 114.0 ps and 116 pins); run r21's own global
+route with repair read the same 25.9 ps. Run r21 (8f9d3e1, from r20's
+placement) had not finished its detailed route at the stop (5,099
+violations after the second pass), so the leaf split has no sign-off yet
+and the ECO stage has still not completed a run. The records are
+`runs/r20_leaf_nets.rst` and `runs/r21_leaf_split.rst`.
 
 **RTL freeze: commit 688acc8.** The RTL has not changed since. **Outline,
 fixed at RTL freeze:** core 211.68 x 105.84 um, die 213.84 x 108.00 um,
@@ -67,8 +70,8 @@ fixed at RTL freeze:** core 211.68 x 105.84 um, die 213.84 x 108.00 um,
 
 ## Targets
 
-Each figure names the run that made it and its commit. r18 is commit
-835deec, r16 is commit 8dc6d29 and r13 is commit 8306c3e.
+Each figure names the run that made it and its commit. r20's trial t1 is
+commit 8f9d3e1, r18 is commit 835deec, r16 is commit 8dc6d29 and r13 is commit 8306c3e.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -118,7 +121,12 @@ The views are not committed. They have not yet been built from a sign-off run of
 
 - The detailed router converges slowly on the head: 24,502 violations after
   its first pass, 3,167 after the third and none after the sixth in run
-  r19, 4 h 17 min, where run r16 took 69 minutes to route clean. The lasting ones lie in the centre of the
+  r19, 4 h 17 min, where run r16 took 69 minutes to route clean. With the
+  leaf split, run r21 had 26,910 after the first pass and 5,099 after the
+  second (89 minutes); fourteen threads were no faster than eight. The
+  supply stacks' M6 pads close about 28% of the M6 tracks to any wire that
+  crosses their columns, every 2.7 um (run r20); a grid with fewer or
+  track-aligned stacks has not been tried. The lasting ones lie in the centre of the
   die: M6 wires beside the pads of the supply stacks, and end-of-line
   rules at M2 pin access (run r19). The gate clones add 102 clock nets,
   and the hold buffers of the scan chains 3,044 cells, to that area.
