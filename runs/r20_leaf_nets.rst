@@ -121,8 +121,13 @@ M6 tracks on average (2 to 3), where a pad as tall as the wire would reach
 1.97. A column of stacks, under one M9 strap, has a stack on every other
 rail (those of the strap's net), so it closes about 2.3 of every 8.4 M6
 tracks, some 28%, to any wire that crosses it, and such columns stand
-every 2.7 um along the row; the pads on M4 and M2 do the same there. The global router counts M6 at
-31.3% less than its tracks. The next step for the router is a grid with
-fewer stack columns, or stacks only where their pads leave the tracks
-free, judged by its drop at sign-off (run r16: 1.29% against 2%); it has
-not been tried.
+every 2.7 um along the row; the pads on M4 and M2 do the same there.
+The next step for the router is a grid with fewer stack columns, or
+stacks only where their pads leave the tracks free, judged by its drop at
+sign-off (run r16: 1.29% against 2%).
+
+Correction (trial t2 of run r22): the global router's 31.3% reduction of
+M6 is the platform's layer adjustment of 0.25 and the macros' blockages,
+not the pads. With 35% fewer rail stacks the router reported the same
+31.33% on M6, so it does not see the pads, and a change to them can be
+judged only by detailed routing.
