@@ -35,6 +35,8 @@ FLOW_OPENROAD = openroad -no_init -threads 8 -exit
 
 # Each stage is redone when the hash of its inputs, and of the stages before it,
 # changes. The hash files keep their date while their content stays the same.
+# The settings are hashed without the checkout's own path, so that a build
+# folder serves a checkout at another path.
 FLOW_SYNTH_INPUTS = $(FLOW_ROOT)/design.json $(FLOW_RTL) $(FLOW_DIR)/config.mk \
   $(FLOW_DIR)/sdc/ocb_func.sdc $(FLOW_DIR)/sdc/ocb_flow.sdc $(FLOW_DIR)/scripts/scan_swap.tcl
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(FLOW_DIR)/scripts/die_size.tcl \
@@ -49,7 +51,7 @@ FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha $(FLOW_DIR)/scripts/final_pre.tcl
 
 define flow_hash
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_SETTINGS)$(if $(2), $(2))"; cat $(1); } | sha256sum > $@.new
+	@{ echo "$(subst $(FLOW_ROOT)/,,$(FLOW_SETTINGS)$(if $(2), $(2)))"; cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -104,11 +106,12 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_ORFS_LATE) do-5_1_grt
 
-# Threads of the detailed router and the ECO. Fourteen were tried in run r21
-# and gained nothing over eight: the first pass took 37.8 minutes against
-# 36.3 in run r20. The count stays fixed, since the router's result depends
-# on it.
-FLOW_ROUTE_CORES = 8
+# Threads of the detailed router and the ECO. Run r22 at eight gave the
+# same violations after each of the first two passes as r21 at fourteen,
+# and took 92.6 minutes for the second pass against 50.9. The count stays
+# fixed all the same, since the router is not proven to give one result
+# at every count.
+FLOW_ROUTE_CORES = 14
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS_LATE) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route
 

@@ -140,9 +140,6 @@ The views are not committed. They have not yet been built from a sign-off run of
   ended at the stop. The router walks the whole die even for a few changed
   nets (over 35 minutes for iteration 0 in r19); since 96e0219 it is not run
   when no net changed.
-- The stage hashes of `flow/flow.mk` hold the flow's settings as passed to
-  ORFS, which name the RTL by absolute path, so a checkout at another path
-  rebuilds from synthesis even with unchanged inputs (run r20).
 - The leaf split of 8f9d3e1 adds 599 BUFx12 cells to the tree (trial t1),
   and the latest `clk_core` arrival at placement rose from 348.0 to
   354.1 ps on the tree builder's own estimate (329.3 ps on the own
