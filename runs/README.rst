@@ -253,3 +253,13 @@ tool read each figure.
      - 26,910 after the router's first pass
      - not counted
      - `r21 <r21_leaf_split.rst>`_
+   * - r22
+     - 017060c, r21's clone, router at eight threads
+     - detailed route stopped in iteration 2; trial t2 (fewer rail stacks, scan order) routed to iteration 1 at fourteen threads
+     - +46.7 (flow, global route, 45 ps margin); t2 +48.4
+     - \-
+     - 175 hold buffers at global route; t2 213
+     - 0
+     - 26,910 and 5,099 after iterations 0 and 1 (t2: 26,240 and 4,683)
+     - not counted
+     - `r22 <r22_route_eight_threads.rst>`_

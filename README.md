@@ -64,6 +64,17 @@ violations after the second pass), so the leaf split has no sign-off yet
 and the ECO stage has still not completed a run. The records are
 `runs/r20_leaf_nets.rst` and `runs/r21_leaf_split.rst`.
 
+**Run r22 (commit 017060c) was stopped in detailed routing.** It gave
+exactly r21's violation counts after the router's first two passes
+(26,910 and 5,099) at eight threads instead of fourteen, and took 92.6
+minutes for the second pass against 50.9, so commit 61e90e9 routes at
+fourteen threads. Trial t2 with fewer supply stacks and a shorter scan
+order left 8% fewer violations after the second pass and as many M6
+spacing violations, so the stacks' pads are not the main cause of the
+slow convergence. The records are `runs/r22_route_eight_threads.rst` and,
+for the leaf split, `runs/r21_leaf_split.rst`. The leaf split still has
+no sign-off.
+
 **RTL freeze: commit 688acc8.** The RTL has not changed since. **Outline,
 fixed at RTL freeze:** core 211.68 x 105.84 um, die 213.84 x 108.00 um,
 23,095 um², the limit's goal on `die_area_um2`.
@@ -123,10 +134,12 @@ The views are not committed. They have not yet been built from a sign-off run of
   its first pass, 3,167 after the third and none after the sixth in run
   r19, 4 h 17 min, where run r16 took 69 minutes to route clean. With the
   leaf split, run r21 had 26,910 after the first pass and 5,099 after the
-  second (89 minutes); fourteen threads were no faster than eight. The
+  second (89 minutes); run r22 gave the same counts at eight threads and
+  took 92.6 minutes for the second pass against 50.9 at fourteen. The
   supply stacks' M6 pads close about 28% of the M6 tracks to any wire that
-  crosses their columns, every 2.7 um (run r20); a grid with fewer or
-  track-aligned stacks has not been tried. The lasting ones lie in the centre of the
+  crosses their columns, every 2.7 um (run r20), but a trial with 35% fewer
+  rail stacks (t2 of run r22) left as many M6 spacing violations after the
+  second pass, so the cause of the slow convergence is still open. The lasting ones lie in the centre of the
   die: M6 wires beside the pads of the supply stacks, and end-of-line
   rules at M2 pin access (run r19). The gate clones add 102 clock nets,
   and the hold buffers of the scan chains 3,044 cells, to that area.
