@@ -29,9 +29,13 @@ export OCB_LEAF_MOVE = 5
 # read clock's is fed beside a leaf, since one level up spread the read clocks
 # by 70 ps.
 export OCB_MACRO_CLOCK_LEVELS = wclk 1 rclk 0
-# Early leaves of clk_core get one more buffer (cts_post.tcl). Times in ps at
-# SS with the 5% late derate, and the step is what one BUFx12 adds there.
+# The branches of clk_core are balanced on global-route parasitics
+# (cts_post.tcl): delay buffers above the latest leaf nets are taken out,
+# then early leaf nets get one more buffer on placement parasitics. Times in ps at SS with the 5% late
+# derate, and the step is what one BUFx12 adds there.
 export OCB_EARLY_LEAF_CLOCK = clk_core
+export OCB_LATE_LEAF_WINDOW = 10
+export OCB_LATE_LEAF_ROUNDS = 4
 export OCB_EARLY_LEAF_WINDOW = 40
 export OCB_EARLY_LEAF_STEP = 25
 export OCB_EARLY_LEAF_ROUNDS = 3

@@ -22,8 +22,12 @@ FLOW_DONT_USE_LATE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_
 # slews and setup slack better than the extracted ones of sign-off, which found
 # data slews up to 358 ps against 320 and an output 26 ps short (run r08). With
 # 20 ps of setup margin sign-off still found 10.5 ps missing inside the core
-# and 17.7 ps at an output (run r12), so the margin is 45 ps.
-FLOW_MARGINS_LATE = SLEW_MARGIN=20 CAP_MARGIN=10 SETUP_SLACK_MARGIN=45
+# and 17.7 ps at an output (run r12), so the margin is 45 ps. In run r25 the
+# routed design's extraction gave 22 data slews over the limit, up to
+# 341.1 ps at _47297_/B2 on a gather select net (BUFx10, 62 loads), where
+# global-route parasitics read 245.1 ps, 1.39 times less; with a slew margin
+# of 30% the repair at global route aims at 224 ps, 311 ps at that ratio.
+FLOW_MARGINS_LATE = SLEW_MARGIN=30 CAP_MARGIN=10 SETUP_SLACK_MARGIN=45
 FLOW_SETTINGS_LATE = NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE_LATE)' 'VERILOG_FILES=$(FLOW_RTL)' \
   $(FLOW_MARGINS_LATE) $(FLOW_ARGS)
 # ORFS runs the steps of a stage as targets of one make, so it must not run in parallel.

@@ -270,15 +270,31 @@ foreach entry $::ocb_macro_clock_pins {
 }
 global_connect
 
-# early leaves
+# 2. The branches of clk_core balanced on global-route parasitics.
 # The tree builder balances the branches of the clock gates and the ungated
-# one by the mean arrival of their flip-flops, in steps of a whole buffer,
-# and the flip-flops spread over 70 ps at SS. A leaf net whose earliest
-# flip-flop is more than OCB_EARLY_LEAF_WINDOW ahead of the latest arrival
-# gets one more buffer of the tree's type in front of its flip-flops, if its
-# latest one then stays within the latest arrival. That took the spread to
-# 38 ps with 318 buffers and left the latest arrival as it was (placement of
-# commit 799f562, SS, placement parasitics, which these arrivals also use).
+# one by its own estimate, with delay buffers (delaybuf_*), in steps of a
+# whole buffer. Until run r25 this step then delayed early leaf nets on
+# placement parasitics, with the clock wires taken as M5. Against the
+# sign-off's extraction those arrivals erred by -32 to +39 ps a flip-flop
+# (run r23), and the latest flip-flops at sign-off, 351.2 ps against at
+# most 350, were ones that the estimate had put 20 to 40 ps early: behind
+# delay buffers of the tree builder and of this step. Global-route
+# parasitics of the same database erred by -44.6 to -23.3 ps (a standard
+# deviation of 2.6 ps) and ranked the latest flip-flops as the sign-off did.
+# So the tree is routed globally here and balanced on those parasitics:
+#   late:  while every leaf net within OCB_LATE_LEAF_WINDOW of the latest
+#          arrival has a delay buffer above it, the nearest such buffer of
+#          each is taken out, for at most OCB_LATE_LEAF_ROUNDS rounds;
+#   early: on placement parasitics (below), a leaf net whose earliest
+#          flip-flop is more than OCB_EARLY_LEAF_WINDOW ahead of the latest
+#          arrival gets one more buffer of the tree's type in front of its
+#          flip-flops, if its latest one then stays within the latest
+#          arrival, for at most OCB_EARLY_LEAF_ROUNDS rounds.
+# Times are late arrivals in ps at SS with the 5% late derate, and the step
+# is what one BUFx12 adds there. The flow's global route redoes the routing
+# from the written database.
+# The leaf nets below a root: nets that drive flip-flops, through buffers
+# and clock gates.
 proc ocb_leaf_nets {root} {
   set leaves {}
   set nets [list $root]
@@ -320,18 +336,124 @@ proc ocb_clock_pins {net} {
   return $pins
 }
 
+# leaf nets of the root with their earliest and latest flip-flop arrivals
+proc ocb_leaf_windows {root} {
+  set windows {}
+  foreach net [ocb_leaf_nets $root] {
+    set arrivals [lmap pin [ocb_clock_pins $net] {get_property $pin arrival_max_rise}]
+    lappend windows [list $net [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  return $windows
+}
+
+# The nearest delay buffer above a net, or NULL if none is up to the root.
+proc ocb_delay_buffer_above {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[regexp {^(delaybuf_|clkbuf_delay_)} [$driver getName]]} {
+      return $driver
+    }
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+}
+
+# A buffer taken out: its loads move to its input net.
+proc ocb_remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+}
+
+proc ocb_latest {windows} {
+  return [tcl::mathfunc::max {*}[lmap window $windows {lindex $window 2}]]
+}
+
+proc ocb_earliest {windows} {
+  return [tcl::mathfunc::min {*}[lmap window $windows {lindex $window 1}]]
+}
+
 set clock_root [[$block findBTerm $::env(OCB_EARLY_LEAF_CLOCK)] getNet]
+detailed_placement
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+set windows [ocb_leaf_windows $clock_root]
+puts [format "OCB: global-route parasitics, latest flip-flop arrival %.1f ps, earliest %.1f ps" \
+  [ocb_latest $windows] [ocb_earliest $windows]]
+
+set removed_total 0
+for {set round 0} {$round < $::env(OCB_LATE_LEAF_ROUNDS)} {incr round} {
+  set latest [ocb_latest $windows]
+  set removals {}
+  set pinned {}
+  foreach window $windows {
+    lassign $window net earliest last
+    if {$last < $latest - $::env(OCB_LATE_LEAF_WINDOW)} {
+      continue
+    }
+    set buffer [ocb_delay_buffer_above $net]
+    if {$buffer eq "NULL"} {
+      lappend pinned [$net getName]
+    } else {
+      dict set removals [$buffer getName] $buffer
+    }
+  }
+  if {[llength $pinned]} {
+    puts [format "OCB: late round %d, latest %.1f ps, %d leaf nets within %s ps have no delay buffer above them, first %s" \
+      $round $latest [llength $pinned] $::env(OCB_LATE_LEAF_WINDOW) [lindex $pinned 0]]
+    break
+  }
+  global_route -start_incremental
+  dict for {name buffer} $removals {
+    ocb_remove_buffer $buffer
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set windows [ocb_leaf_windows $clock_root]
+  incr removed_total [dict size $removals]
+  puts [format "OCB: late round %d, latest %.1f ps before, %d delay buffers taken out (%s), latest %.1f ps after" \
+    $round $latest [dict size $removals] [join [dict keys $removals] " "] [ocb_latest $windows]]
+}
+
+# The early leaves are delayed on placement parasitics, as until run r25. On
+# global-route parasitics, with the buffers' nets routed incrementally, the
+# step ran away in trial t7: 1,063 of 1,166 leaf nets delayed in its first
+# round and the latest arrival up from 366.9 to 424.9 ps, 4,996 buffers in
+# four rounds.
 set delay_count 0
 for {set round 0} {$round < $::env(OCB_EARLY_LEAF_ROUNDS)} {incr round} {
   estimate_parasitics -placement
-  set windows {}
-  set latest 0
-  foreach net [ocb_leaf_nets $clock_root] {
-    set arrivals [lmap pin [ocb_clock_pins $net] {get_property $pin arrival_max_rise}]
-    set window [list $net [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-    lappend windows $window
-    set latest [expr {max($latest, [lindex $window 2])}]
-  }
+  set windows [ocb_leaf_windows $clock_root]
+  set latest [ocb_latest $windows]
   set floor [expr {$latest - $::env(OCB_EARLY_LEAF_WINDOW)}]
   set raised 0
   foreach window $windows {
@@ -344,35 +466,25 @@ for {set round 0} {$round < $::env(OCB_EARLY_LEAF_ROUNDS)} {incr round} {
     # Beside its driver, as until run r18, it drove up to 25 um of wire to
     # six flip-flops, which slewed 111 ps at TT at sign-off
     # (clknet_delay_3428479).
-    set x 0
-    set y 0
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-        incr loads
-      }
-    }
-    set x [expr {$x / $loads}]
-    set y [expr {$y / $loads}]
+    set iterms [lmap pin [ocb_clock_pins $net] {sta::sta_to_db_pin $pin}]
+    lassign [ocb_centre $iterms] x y
     insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [ocb_clock_pins $net] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clkbuf_delay_$delay_count -net_name clknet_delay_$delay_count
+    # insert_buffer appends a number to the names given, so the new net is
+    # found from a flip-flop's clock pin.
+    [[lindex $iterms 0] getNet] setSigType CLOCK
     incr delay_count
     incr raised
   }
-  puts [format "OCB: round %d, latest flip-flop arrival %.1f ps, %d leaf nets delayed" $round $latest $raised]
+  puts [format "OCB: early round %d on placement parasitics, latest flip-flop arrival %.1f ps, %d leaf nets delayed" \
+    $round $latest $raised]
   if {!$raised} {
     break
   }
 }
-foreach net [$block getNets] {
-  if {[string match clknet_delay_* [$net getName]]} {
-    $net setSigType CLOCK
-  }
-}
+puts [format "OCB: clk_core balanced: %d delay buffers taken out on global-route parasitics, %d added on placement parasitics" \
+  $removed_total $delay_count]
 
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
