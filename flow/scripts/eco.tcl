@@ -188,7 +188,89 @@ if {[sta::max_slew_violation_count] > 0} {
 # footprint and so no wire: any other move needs the incremental route,
 # which raised over a thousand violations in run r23 (runs/r23).
 eco_step repair_setup repair_timing -setup -verbose -setup_margin $setup_margin -sequence vt_swap
-eco_step repair_hold repair_timing -hold -verbose -hold_margin $hold_margin
+
+# Hold is first repaired by threshold-voltage swaps too: on the worst hold
+# path of each endpoint under the margin at the fast corner, one logic cell
+# or buffer at a time goes to the slower cell of its footprint (SLVT to LVT,
+# LVT to RVT), and back if its setup slack then falls under the setup
+# margin. A hold buffer needs the incremental route (run r25: hold -0.6 ps
+# at FF on the routed database, two buffers, and 1,544 violations after the
+# router's first pass). The resizer's hold repair inserts buffers for what
+# is left below.
+proc eco_slower {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc eco_hold_swaps {hold_margin setup_margin rounds} {
+  set swaps 0
+  set refused {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    # The cells are chosen from the paths first and swapped after: a swap
+    # invalidates the path objects (the session crashed on a path read after
+    # a swap).
+    set chosen {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+      if {[get_property $path slack] >= $hold_margin} {
+        continue
+      }
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+          continue
+        }
+        # flip-flops, the path's start, stay as they are
+        set name [get_full_name [$pin instance]]
+        if {[llength [get_pins -quiet $name/CLK]] || [dict exists $refused $name]} {
+          continue
+        }
+        set master [get_property [$pin instance] ref_name]
+        set slower [eco_slower $master]
+        if {$slower eq "" || [[ord::get_db] findMaster $slower] eq "NULL"
+            || ![eco_same_footprint $master $slower]} {
+          continue
+        }
+        dict set chosen $name [list $master $slower [get_full_name $pin]]
+        break
+      }
+    }
+    if {![dict size $chosen]} {
+      puts [format "ECO hold swaps: round %d, no cell left to swap" $round]
+      break
+    }
+    dict for {name entry} $chosen {
+      replace_cell $name [lindex $entry 1]
+    }
+    set kept 0
+    dict for {name entry} $chosen {
+      lassign $entry master slower pin
+      if {[get_property [get_pins $pin] slack_max] < $setup_margin} {
+        replace_cell $name $master
+        dict set refused $name 1
+      } else {
+        incr kept
+      }
+    }
+    incr swaps $kept
+    puts [format "ECO hold swaps: round %d, %d cells slower, %d put back for setup, fast hold %.1f ps" \
+      $round $kept [expr {[dict size $chosen] - $kept}] [eco_slack fast min]]
+  }
+  return $swaps
+}
+eco_step hold_swaps eco_hold_swaps $hold_margin $setup_margin 10
+# Hold buffers go in only where hold is still missed: each needs the
+# incremental route. The flow's extraction reads hold as the sign-off does
+# (run r23: 7.1 ps at FF here, 7.0 ps at sign-off), and in a trial on run
+# r25's routed database the swaps took FF hold from -0.6 to +3.3 ps, where
+# the margin of 5 ps still asked for one buffer.
+if {[eco_slack fast min] < 0 || [eco_slack slow min] < 0} {
+  eco_step repair_hold repair_timing -hold -verbose -hold_margin 0
+}
 eco_report repaired
 
 # legalization of new and resized cells
