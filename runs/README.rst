@@ -285,11 +285,21 @@ tool read each figure.
      - `r24 <r24_m6_patches_scan_order.rst>`_
    * - r25
      - 6f96472, clean clone
-     - the head (r23's grid, scan order, scan-enable leaves); detailed route in its second pass at the landing, stopped by it
-     - +45.4 (flow, global route, 45 ps margin)
+     - the head (r23's grid, scan order, scan-enable leaves), resumed in the next session: detailed route clean after iteration 7 (109 min); ECO route stopped (1,544 violations); 22 gather select slews up to 341.1 ps, read 245.1 at global route
+     - -9.8 (flow extraction, SS), +12.1 after the ECO's swaps
      - \-
-     - 1,599 hold buffers in the tree, 110 at global route
+     - -0.6 ps at FF (flow extraction)
      - 0
-     - 25,892 after the router's first pass
+     - 0 (router)
      - not counted
      - `r25 <r25_head_scan_order_se_split.rst>`_
+   * - r26
+     - cc6c5d4, brought to 567c01a while routing; build up to placement from r25
+     - clk_core balanced on global-route parasitics (4 delay buffers out, latest 370.6 ps there against r25's 386.7), slew margin 30%; detailed route clean after iteration 7 (137 min); no slew violation; the ECO's hold swaps broke setup (-1050.6 ps) and it stopped; r26b finished without the ECO
+     - +6.4 (flow extraction, SS, before the ECO)
+     - \-
+     - +2.6 ps at FF (flow extraction); 3,920 hold buffers in the tree
+     - 0
+     - 0 (router)
+     - not counted
+     - `r26 <r26_tree_balanced_on_global_route.rst>`_

@@ -19,65 +19,38 @@ The picture is the final database of run r23 (commit 59aecc7, finished without t
 ## Status
 
 **The block is not signed off, and release 1.0 has not been made.** The
-last whole sign-off is that of run r23 (commit 59aecc7, the leaf split of
-the clock tree): its detailed route ended clean in 104 minutes, its ECO
-stage was stopped (below), and the routed database was taken to the
-sign-off without the ECO in a second clone (r23b, `make signoff` with the
-ECO's output copied from the routed database by hand). SIGNOFF FAIL: 25
-checks passed, and what is left is
+head is abdb022. Its flow inputs are those of run r26 (cc6c5d4 with the
+ECO of cc6c5d4; r26 itself ran the ECO of 567c01a, which abdb022 takes
+back out).
 
-- data slew 327.7 ps at SS and 328.1 ps at FF (at most 320) at 21 scan
-  enables of one 81-pin leaf of `scan_en`'s tree, in both modes (pending
-  row `ocb:electrical`);
-- `runs/signoff.csv` still holds run r08's figures (pending row
-  `ocb:record`);
-- the clock check failed only on its pending row, which nothing failed
-  under any more: **the leaf split closes the clock slew at sign-off**,
-  23.8 ps at TT (at most 60) with no clock pin over, against 114.0 ps at
-  116 pins in r18. The row is removed.
+- **Run r26** (`runs/r26_tree_balanced_on_global_route.rst`): the tree of
+  `clk_core` is balanced on global-route parasitics, which ranked run
+  r23's latest flip-flops as the sign-off's extraction did (placement
+  parasitics erred by -32 to +39 ps a flip-flop): four delay buffers above
+  the latest leaves came out, and the latest arrival on those parasitics
+  is 370.6 ps against r25's 386.7 and r23's 395.2 (r23 measured 351.2 ps
+  at sign-off). The slew margin from the tree on is 30%. Detailed routing
+  ended clean (137 minutes); on the flow's extraction of the routed
+  database setup is +6.4 ps at SS, hold +2.6 ps at FF, and **no slew or
+  capacitance violation is left** (r25: 22 gather select pins up to
+  341.1 ps). The ECO's new hold swaps then broke setup (-1050.6 ps) and
+  the ECO stopped; they are taken out. The routed database went to the
+  sign-off without the ECO (r26b), which was still running when this
+  session landed: **r26 has no sign-off figures yet.**
+- **Run r25** (the former head 6f96472) routed clean in 109 minutes; its
+  ECO raised 1,544 violations in the incremental route and was stopped
+  (`runs/r25_head_scan_order_se_split.rst`).
+- The last whole sign-off is still run r23's (59aecc7, finished without
+  the ECO as r23b): SIGNOFF FAIL on the data slew of 21 scan enables
+  (327.7 ps, at most 320) and on `runs/signoff.csv` (run r08's figures);
+  25 checks passed. Its figures are the table's below.
 
-Setup and hold are met at SS, TT and FF in both modes (setup +2.6 ps at SS,
-hold +7.0 ps at FF), and DRC, LVS, routing, IR (VDD 1.35%), equivalence,
-gate simulation, crossings, power and the bench pass. The project's own
-measurement on the sign-off's extracted parasitics misses one clock
-target: `clk_core` insertion 351.2 ps at SS (at most 350), with its skew
-at 79.4 ps (at most 80). The record is `runs/r23_leaf_split_routed.rst`.
-
-**The ECO stage has not completed a run.** In r23 it repaired the scan
-enables on the extracted parasitics with one buffer, but its incremental
-detailed route raised 1,521 M1 and M2 spacing violations far from the
-four changed nets and removed none of them in its second pass (r19 showed
-the same), so it was stopped. Where they lie is not yet known; the ECO's
-router now reports every pass.
-
-**Run r24 (072fa0f) was stopped in detailed routing, and the head goes
-back to r23's grid.** Three fixes from r23's figures were in it:
-
-- the 54 nm square M6 patches that the grid generator put on each rail
-  stack were drawn one wire tall (b3b15fb), since M6's spacing table held
-  every wire 72 nm from them; but the generator's M5-to-M6 via in each
-  stack has its own 46 x 54 nm M6 pad, so the stacks stayed wide on M6
-  with more corners, and r24's first two routing passes left 27,841 and
-  5,837 violations (r23: 26,910 and 5,099), with 2,490 M6 spacing
-  violations after the second (r23: 1,265), 39.0 minutes for it against
-  31.4. The head reverts it (ae8d02c). Replacing that via by the kit's
-  VIA56 (trial t6, floorplan only, `runs/r24_m6_patches_scan_order.rst`)
-  gives one-wire shapes on M5 and M6 and is not yet routed;
-- the scan chains run each clock group from its nearer end (d5d030e):
-  41.0 mm of chain against 53.1, longest hop 86.5 um against 99.1, and
-  1,599 hold buffers in the clock tree's repair against 2,573; the scan
-  shift and reset simulations of r24's placed netlist pass;
-- a net that drives only scan enables is cut into groups of at most 40
-  pins before legalization (f23c1e8; 59 nets, 61 buffers in r24), for the
-  slew miss above, so that it needs no ECO.
-
-The head (r23's grid with the last two fixes and the ECO's
-threshold-voltage swaps) is in run r25, started at 06:20: placement,
-tree and global route as expected (setup +45.4 ps at global route, no
-overflow), and 25,892 violations after the router's first pass (r23:
-26,910). It was in its second pass when this session landed, which stops
-it, so the head has no routed database and no sign-off yet
-(`runs/r25_head_scan_order_se_split.rst`).
+**The ECO stage has not completed a run that needed the router.** Its
+incremental detailed route raises over a thousand M1 and M2 spacing
+violations far from the changed nets (r23: 1,521; r25: 1,544), which later
+passes leave as they are. Setup repair by threshold-voltage swaps works
+without the router (r25: -9.8 to +12.1 ps). Where the router's violations
+lie is not yet known.
 
 **RTL freeze: commit 688acc8.** The RTL has not changed since. **Outline,
 fixed at RTL freeze:** core 211.68 x 105.84 um, die 213.84 x 108.00 um,
@@ -164,8 +137,14 @@ The views are not committed. The last were built by `make views` from run r23's 
   run the router when no net changed (96e0219).
 - The leaf split that closes the clock slew made `clk_core`'s insertion
   351.2 ps at SS on the sign-off's parasitics (r23; at most 350, r18
-  336.1) and its skew 79.4 ps (at most 80): the leaf buffers moved to their
-  flip-flops lengthen the branches above them.
+  336.1) and its skew 79.4 ps (at most 80). Three attempts on it: gate
+  clones (r18, 336.1 ps but clock slew failed), the leaf split (r23,
+  351.2 ps), and balancing on global-route parasitics (r26, 370.6 ps on
+  those parasitics against r23's 395.2; not yet measured at sign-off).
+- Balancing on global-route parasitics put 3,920 hold buffers into the
+  tree's repair (r25: 1,599); their area share is not yet measured.
+- The early-leaf step still runs on placement parasitics; on global-route
+  ones it ran away (trial t7, recorded in runs/r26).
 - The leaf split of 8f9d3e1 adds 599 BUFx12 cells to the tree (trial t1),
   and the latest `clk_core` arrival at placement rose from 348.0 to
   354.1 ps on the tree builder's own estimate (329.3 ps on the own
