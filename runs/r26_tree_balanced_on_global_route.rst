@@ -119,3 +119,21 @@ As for r23b, ``5_2_route.odb`` was copied to ``5_2_eco.odb`` by hand in the
 same build folder at 14:37 and ``make signoff`` run from the fill. That is
 not the head's ``make signoff``: the ECO stage was passed over. Its result
 is recorded below if it ended before the session's landing.
+
+r26b sign-off (14:42 to 15:07):
+
+::
+
+  FAIL  clocks       slew/func/TT and slew/shift/TT: 93.076 ps (at most 60),
+                     gen_link[3].u_ingress.data_wdata[93]$_DFF_P_/CLK; 1 of 10570 pins over
+  FAIL  electrical   nothing fails under the pending row ocb:electrical: remove the row
+  OPEN  record       runs/signoff.csv still holds run r08's figures (cell area now 7,320.6 um2)
+  SIGNOFF FAIL ocb (not signed off): 25 passed; failed: clocks, electrical; open: record
+
+**The data slews are closed at sign-off** (the electrical check fails only
+on its stale pending row, which is removed), and slack, corners, IR,
+routing, DRC, LVS, equivalence, gate simulation, crossings, power and the
+bench pass. One clock pin of a link clock's tree slews 93.1 ps at TT; it
+stands in ``signoff/pending`` as ``ocb:clocks`` and its cause is not yet
+read. The own measurement (insertion and skew of ``clk_core`` on the
+sign-off's parasitics) had not finished when the session landed.

@@ -35,8 +35,12 @@ back out).
   capacitance violation is left** (r25: 22 gather select pins up to
   341.1 ps). The ECO's new hold swaps then broke setup (-1050.6 ps) and
   the ECO stopped; they are taken out. The routed database went to the
-  sign-off without the ECO (r26b), which was still running when this
-  session landed: **r26 has no sign-off figures yet.**
+  sign-off without the ECO (r26b): SIGNOFF FAIL, 25 passed. **The data
+  slews are closed at sign-off** (electrical fails only on its stale
+  pending row, now removed); clocks fail on one link-clock pin at 93.1 ps
+  of slew at TT (at most 60; pending row `ocb:clocks`); the record is
+  open. The own clock measurement of r26b had not finished at the landing,
+  so `clk_core`'s insertion is not yet measured.
 - **Run r25** (the former head 6f96472) routed clean in 109 minutes; its
   ECO raised 1,544 violations in the incremental route and was stopped
   (`runs/r25_head_scan_order_se_split.rst`).
