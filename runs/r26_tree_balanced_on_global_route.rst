@@ -137,3 +137,23 @@ bench pass. One clock pin of a link clock's tree slews 93.1 ps at TT; it
 stands in ``signoff/pending`` as ``ocb:clocks`` and its cause is not yet
 read. The own measurement (insertion and skew of ``clk_core`` on the
 sign-off's parasitics) had not finished when the session landed.
+
+The own measurement (``scripts/measure.sh`` on the sign-off's
+``SS.spef`` and ``FF.spef``, run by ``make signoff`` after the sign-off)
+finished at 15:12:
+
+::
+
+  clk_core_slow_insertion_max_ps      349.0  at most 350   pass   mean 281.3 over 8602 flip-flops   (r23: 351.2)
+  clk_core_slow_skew_ps                96.5  at most 80    FAIL                                      (r23: 79.4)
+  clk_core_fast_insertion_max_ps      253.9  at most 350   pass
+  clk_core_fast_skew_ps                95.1  at most 80    FAIL
+  lclk3_slow_insertion_max_ps         181.2  at most 350   pass   (skew 42.9)
+  hold_buffer_area_pct                 5.95  at most 10    pass   4,269 cells
+
+So taking out the delay buffers above the latest leaves met the insertion
+target (349.0 ps, 1.0 ps inside), but the early leaves were raised on
+placement parasitics against a latest arrival that those parasitics read
+low (337.3 ps), so the earliest flip-flops stayed early and the skew rose
+to 96.5 ps. The early step needs arrivals as good as the late step's; on
+global-route parasitics it ran away (trial t7), and why is not yet found.

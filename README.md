@@ -39,8 +39,11 @@ back out).
   slews are closed at sign-off** (electrical fails only on its stale
   pending row, now removed); clocks fail on one link-clock pin at 93.1 ps
   of slew at TT (at most 60; pending row `ocb:clocks`); the record is
-  open. The own clock measurement of r26b had not finished at the landing,
-  so `clk_core`'s insertion is not yet measured.
+  open. The own measurement of r26b on the sign-off's parasitics **meets
+  `clk_core`'s insertion target (349.0 ps at SS, at most 350) but misses
+  its skew target: 96.5 ps at SS and 95.1 at FF (at most 80)**, since the
+  early leaves are still raised on placement parasitics; hold buffers are
+  5.95% of the cell area.
 - **Run r25** (the former head 6f96472) routed clean in 109 minutes; its
   ECO raised 1,544 violations in the incremental route and was stopped
   (`runs/r25_head_scan_order_se_split.rst`).
@@ -143,8 +146,8 @@ The views are not committed. The last were built by `make views` from run r23's 
   351.2 ps at SS on the sign-off's parasitics (r23; at most 350, r18
   336.1) and its skew 79.4 ps (at most 80). Three attempts on it: gate
   clones (r18, 336.1 ps but clock slew failed), the leaf split (r23,
-  351.2 ps), and balancing on global-route parasitics (r26, 370.6 ps on
-  those parasitics against r23's 395.2; not yet measured at sign-off).
+  351.2 ps), and balancing on global-route parasitics (r26b, 349.0 ps,
+  met, but the skew rose to 96.5 ps against at most 80).
 - Balancing on global-route parasitics put 3,920 hold buffers into the
   tree's repair (r25: 1,599); their area share is not yet measured.
 - The early-leaf step still runs on placement parasitics; on global-route
