@@ -65,7 +65,8 @@ fixed at RTL freeze:** core 211.68 x 105.84 um, die 213.84 x 108.00 um,
 
 ## Targets
 
-Each figure names the run that made it and its commit. r23 is commit
+Each figure names the run that made it and its commit. r26b is run r26's
+routed database (commit cc6c5d4, ECO passed over) taken to sign-off; r23 is commit
 59aecc7 (its sign-off is r23b, finished without the ECO), r18 is commit
 835deec and r16 is commit 8dc6d29.
 
@@ -79,11 +80,11 @@ Each figure names the run that made it and its commit. r23 is commit
 | Gate simulation, equivalence, RTL match, crossings of the final netlist | pass | pass | r23 sign-off | met |
 | Setup, both modes, SS/TT/FF | no negative slack | +2.6 ps at SS (func); outputs +16.0 ps; merge loop (head registers to header read enables) +177.7 ps | r23 sign-off | met |
 | Hold, both modes, SS/TT/FF | no negative slack | +7.0 ps at FF | r23 sign-off | met |
-| Data slew and capacitance | at most 320 ps | 327.7 ps at SS, 328.1 at FF, 21 scan enables of one net; capacitance met | r23 sign-off | missed |
-| Clock slew (sign-off) | at most 60 ps | 23.8 ps at TT, no pin over (r18: 114.0 ps at 116 pins) | r23 sign-off | met |
+| Data slew and capacitance | at most 320 ps | no pin over (r23: 327.7 ps at 21 scan enables) | r26b sign-off (cc6c5d4, ECO passed over) | met, not by the head's own `make signoff` |
+| Clock slew (sign-off) | at most 60 ps | 93.1 ps at TT at one pin of 10,570 (r23: 23.8 ps, none over) | r26b sign-off | missed |
 | Port skew (sign-off) | at most 50 ps | 39.2 ps (`clk_core`, SS) | r23 sign-off | met |
-| Clock insertion, `clk_core` | at most 350 ps | 351.2 ps at SS, 248.7 at FF (r18: 336.1 at SS) | r23, `scripts/measure.sh` on sign-off's SPEF | missed |
-| Clock skew, `clk_core` | at most 80 ps | 79.4 ps at SS, 78.6 at FF | r23, `scripts/measure.sh` on sign-off's SPEF | met |
+| Clock insertion, `clk_core` | at most 350 ps | 349.0 ps at SS, 253.9 at FF (r23: 351.2 at SS) | r26b, `scripts/measure.sh` on sign-off's SPEF | met |
+| Clock skew, `clk_core` | at most 80 ps | 96.5 ps at SS, 95.1 at FF (r23: 79.4 and 78.6) | r26b, `scripts/measure.sh` on sign-off's SPEF | missed |
 | Clock insertion and skew, `lclk0` to `lclk3` | at most 350 and 80 ps | at most 180.0 ps and 38.9 ps at SS | r23, `scripts/measure.sh` | met |
 | Scheduled offsets | within 100 ps | largest 53.7 ps of 40 sinks | r23, `scripts/measure.sh` | met |
 | Hold-buffer area | at most 10% of cell area | 6.05% (4,414 cells) | r23, `scripts/measure.sh` | met |
