@@ -4,8 +4,14 @@
 # Margins of the ECO's repairs, in ps for setup and hold and in percent for
 # slew and capacitance. The repairs read extracted parasitics on every net they
 # leave alone, so these are smaller than the margins of the earlier stages.
+# Setup is repaired by threshold-voltage swaps alone, which keep every wire.
+# Hold is repaired only where it is missed: a hold buffer needs the
+# incremental detailed route, whose first pass raised 1,521 (run r23) and
+# 1,544 (run r25) M1 and M2 spacing violations far from the changed nets,
+# while the stages before keep 15 ps of hold margin and left +2.6 ps at FF on
+# the routed design of run r26.
 export OCB_ECO_SETUP_MARGIN ?= 10
-export OCB_ECO_HOLD_MARGIN ?= 5
+export OCB_ECO_HOLD_MARGIN ?= 0
 export OCB_ECO_SLEW_MARGIN ?= 5
 export OCB_ECO_CAP_MARGIN ?= 5
 FLOW_ECO_MARGINS = OCB_ECO_SETUP_MARGIN=$(OCB_ECO_SETUP_MARGIN) OCB_ECO_HOLD_MARGIN=$(OCB_ECO_HOLD_MARGIN) \

@@ -1,5 +1,7 @@
 # After the clock tree.
 #
+# 0a. Flip-flops that the tree builder left on a net above the leaves get a
+#    leaf buffer of their own.
 # 0. Leaf nets that spread far are split, and leaf buffers moved to their
 #    flip-flops.
 # 1. The register files' clock pins, taken off in cts_pre.tcl, are hung on the
@@ -61,6 +63,64 @@ proc ocb_driver_buffer {net} {
 
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+
+# 0a. Flip-flops on nets above the leaves get a leaf buffer of their own.
+# The global router keeps a clock net on the clock's layers, M4 to M7, only
+# if no register pin hangs on it; a net with one is routed as a leaf, from M2
+# up. In run r26 the tree builder left one flip-flop of lclk3
+# (gen_link[3].u_ingress.data_wdata[93]) on clknet_2_3_0_lclk3, which feeds
+# twelve leaf buffers 40 to 50 um from its driver. That net was routed on M2
+# and M3 for the most part, and at sign-off the flip-flop's clock slewed
+# 93.1 ps at TT (at most 60), and the twelve leaf buffers' inputs 99 to
+# 110 ps. Each such flip-flop now hangs on a buffer of the tree's type beside
+# it, on the net it was on, which makes it a leaf at the same level as its
+# neighbours' leaf buffers. The step runs first, so that the steps below see
+# only leaf nets with flip-flops.
+proc ocb_is_flop {inst} {
+  return [regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]
+}
+set own_leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set flops {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[ocb_is_flop $sink]} {
+      lappend flops $iterm
+    } elseif {[regexp {^(BUFx|ICGx)} [[$sink getMaster] getName]]} {
+      incr branches
+    }
+  }
+  if {[llength $flops] && $branches} {
+    lappend own_leaf_nets [list $net $flops]
+  }
+}
+set own_leaves 0
+foreach entry $own_leaf_nets {
+  lassign $entry net flops
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_own_leaf_$own_leaves"]
+  set leaf [odb::dbNet_create $block "clknet_own_leaf_$own_leaves"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  set box [[[lindex $flops 0] getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "OCB: %d flip-flops on %s, above its leaves, moved to %s behind %s" \
+    [llength $flops] [$net getName] [$leaf getName] [$buffer getName]]
+  incr own_leaves
+}
+puts "OCB: $own_leaves nets above the leaves had flip-flops, each now behind a leaf buffer of its own"
 
 # 0. Leaf nets split by location, and their buffers at their flip-flops.
 # The tree builder leaves a leaf buffer at a branch point of its tree, and
