@@ -113,6 +113,30 @@ proc eco_same_footprint {name_a name_b} {
     && [eco_shapes $a] eq [eco_shapes $b]}]
 }
 
+# An ECO whose incremental route does not end clean is dropped: the routed
+# database goes on to fill unchanged, so that the sign-off judges the design
+# as routed, and the report below says what the ECO would have changed and
+# why it was dropped. Every other failure of this script stops the stage.
+set eco_dropped_report $::env(REPORTS_DIR)/5_2_eco_dropped.txt
+file delete $eco_dropped_report
+proc eco_drop {reason} {
+  set f [open $::eco_dropped_report w]
+  puts $f "ECO dropped: $reason"
+  puts $f "The routed database 5_2_route.odb went on to fill unchanged."
+  puts $f [format "Repairs that were dropped: %d cells added (%d at input ports), %d resized, %d removed, %d nets to route again" \
+    $::added $::port_buffers $::resized $::removed $::rerouted]
+  foreach corner [sta::scenes] {
+    lassign [dict get $::eco_slacks before $corner] setup hold
+    puts $f [format "Before the ECO: %s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+  }
+  close $f
+  puts "ECO DROPPED: $reason; the routed database goes on without the ECO's repairs ($::eco_dropped_report)"
+  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco.odb
+  # file copy keeps the source's date, and make dates the stage by its result
+  file mtime $::env(RESULTS_DIR)/5_2_eco.odb [clock seconds]
+  exit 0
+}
+
 # routed design
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -280,7 +304,10 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# Two passes at most: each walks the whole die (22 minutes for the first in
+# run r23), and in run r23 the second left 1,448 of the first's 1,521
+# violations as they were. The flow's own bound is 64.
+lappend route_args -droute_end_iter 2
 # A pin without an access point (DRT-1231) can stop the router on a net that
 # was not touched. The wires of the nets that the message names are then
 # destroyed as well and the route is run again.
@@ -303,7 +330,7 @@ while {$rerouted > 0 && [catch {eco_step detailed_route detailed_route {*}$route
     }
   }
   if {$attempts > 3 || ![string match *DRT-1231* $message] || ![llength $nets]} {
-    error "ECO: detailed route stopped: $message"
+    eco_drop "detailed route stopped: $message"
   }
   foreach net [lsort -unique $nets] {
     puts "ECO: wires of [$net getName] destroyed after DRT-1231"
@@ -314,10 +341,10 @@ while {$rerouted > 0 && [catch {eco_step detailed_route detailed_route {*}$route
 }
 set drc [expr {$rerouted > 0 ? [drt::detailed_route_num_drvs] : 0}]
 if {$drc > 0} {
-  error "ECO: $drc routing violations remain"
+  eco_drop "$drc routing violations remain after the router's passes (reports/5_2_eco_drc.rpt)"
 }
 if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
+  eco_drop "the design has unrouted nets after the router's passes"
 }
 log_cmd write_db $::env(RESULTS_DIR)/5_2_eco.odb
 
