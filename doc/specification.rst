@@ -921,9 +921,21 @@ The tree builder balances each gated branch against the others only by the
 mean arrival of its flip-flops, in steps of one buffer, so after the tree
 every leaf net of ``clk_core`` whose earliest flip-flop is more than 40 ps
 ahead of the latest one gets one more buffer in front of its flip-flops,
-as long as its latest flip-flop stays within the latest arrival. A register
+as long as its latest flip-flop stays within the latest arrival. Before
+that, the tree is routed globally and, while every leaf net within 10 ps of
+the latest arrival has a delay buffer of the tree builder above it, the
+nearest such buffer of each is taken out (run r26). A register
 file's own clock buffer is placed at its clock pin, just outside the macro,
 so that the long wire is on the buffer's input and the pin's slew stays low.
+
+Only leaf nets drive flip-flops. The router keeps a clock net on the
+clock's layers, M4 to M7, only while no register pin hangs on it, and
+routes a net with one as a leaf, from M2 up. A flip-flop that the tree
+builder leaves on a net above the leaves therefore gets a leaf buffer of
+its own beside it. In run r26 one flip-flop of ``lclk3`` hung on a net that
+fed twelve leaf buffers 40 to 50 um away; that net was routed on M2 and M3
+for the most part, and the flip-flop's clock slewed 93.1 ps at TT against
+at most 60.
 
 Every scheduled offset is recorded in the offset table, which is handed
 over with the block. It gives for each offset the sinks, the clock, the
