@@ -303,3 +303,13 @@ tool read each figure.
      - 0 (router)
      - not counted
      - `r26 <r26_tree_balanced_on_global_route.rst>`_
+   * - t10
+     - trial on r26's global-routed database (scripts in ``runs/t10``)
+     - clk_core balanced once more after global route, on the routes that go to detailed routing: one repeater out, 698 leaf nets delayed; leaves that it did not touch moved with the incremental route, the spread on global-route parasitics grew from 76.9 to 81.3 ps; stopped on EST-0104 in the repair after it; not adopted
+     - \-
+     - \-
+     - \-
+     - \-
+     - not run
+     - not counted
+     - `t10 <t10_balance_on_final_global_route.rst>`_
