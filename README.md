@@ -133,16 +133,20 @@ The views are not committed. The last were built by `make views` from run r23's 
   against 10%): the chains were stitched by clock gate before the gates were
   cloned.
 - The ECO stage on the routed database (`make eco`, run by
-  `make signoff`) has not yet completed a run on this design. Its repairs
-  work (r19: 3 slew misses with 2 cells; r23: 21 with one buffer), but its
-  incremental detailed route raises over a thousand M1 and M2 spacing
-  violations away from the changed nets, which further passes leave as
-  they are (r23: 1,521, then 1,453), and the router walks the whole die
-  each pass (22 minutes for the first in r23). Until that is found, the
-  misses it would fix are fixed before routing (f23c1e8 for the scan
-  enables), it repairs setup by threshold-voltage swaps only, a swap to a
-  cell of the same footprint keeps its wires (072fa0f), and it does not
-  run the router when no net changed (96e0219).
+  `make signoff`) has not yet completed a run that needed the router. Its
+  repairs work (r19: 3 slew misses with 2 cells; r23: 21 with one
+  buffer), but its incremental detailed route raises over a thousand M1
+  and M2 spacing violations away from the changed nets, which further
+  passes leave as they are (r23: 1,521, then 1,453; r25: 1,544), and the
+  router walks the whole die each pass (22 minutes for the first in r23).
+  The cause is not found. So the ECO repairs setup by threshold-voltage
+  swaps only (a swap to a cell of the same footprint keeps its wires),
+  inserts hold buffers only where hold is missed (margin 0, d4948c1), does
+  not run the router when no net changed, bounds the router to two passes,
+  and, if the route does not end clean, is dropped: the routed database
+  then goes on to fill unchanged, the sign-off judges it as routed, and
+  `5_2_eco_dropped.txt` in the flow's reports says what was dropped and
+  why (0d53183).
 - The leaf split that closes the clock slew made `clk_core`'s insertion
   351.2 ps at SS on the sign-off's parasitics (r23; at most 350, r18
   336.1) and its skew 79.4 ps (at most 80). Three attempts on it: gate
@@ -150,9 +154,13 @@ The views are not committed. The last were built by `make views` from run r23's 
   351.2 ps), and balancing on global-route parasitics (r26b, 349.0 ps,
   met, but the skew rose to 96.5 ps against at most 80).
 - Balancing on global-route parasitics put 3,920 hold buffers into the
-  tree's repair (r25: 1,599); their area share is not yet measured.
+  tree's repair (r25: 1,599); all hold buffers together were 5.95% of the
+  cell area in r26b (at most 10%).
 - The early-leaf step still runs on placement parasitics; on global-route
-  ones it ran away (trial t7, recorded in runs/r26).
+  ones it ran away (trial t7, recorded in runs/r26). Balancing once more
+  on the final global route (trial t10) widened the spread, since each
+  global route and each incremental change moves `clk_core`'s arrivals by
+  about 9 ps a flip-flop (one standard deviation).
 - The leaf split of 8f9d3e1 adds 599 BUFx12 cells to the tree (trial t1),
   and the latest `clk_core` arrival at placement rose from 348.0 to
   354.1 ps on the tree builder's own estimate (329.3 ps on the own
