@@ -17,7 +17,7 @@ export OCB_ECO_CAP_MARGIN ?= 5
 FLOW_ECO_MARGINS = OCB_ECO_SETUP_MARGIN=$(OCB_ECO_SETUP_MARGIN) OCB_ECO_HOLD_MARGIN=$(OCB_ECO_HOLD_MARGIN) \
   OCB_ECO_SLEW_MARGIN=$(OCB_ECO_SLEW_MARGIN) OCB_ECO_CAP_MARGIN=$(OCB_ECO_CAP_MARGIN)
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route.sha $(FLOW_DIR)/eco.mk $(FLOW_DIR)/scripts/eco_extract.tcl \
-  $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_fill.tcl
+  $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_swaps.tcl $(FLOW_DIR)/scripts/eco_fill.tcl
 
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.sha flow_force
 	$(call flow_hash,$(FLOW_ECO_INPUTS),$(FLOW_SETTINGS_LATE) $(FLOW_ECO_MARGINS))

@@ -290,74 +290,112 @@ dict for {name pins} [eco_net_pins $block] {
 }
 puts "ECO nets: $rerouted to route"
 
-# route the changed nets
-# The router writes its violations after every iteration: in runs r19 and
-# r23 the first pass on the routed database raised over a thousand M1 and M2
-# spacing violations far from the changed nets (r23: 1,521, then 1,453 with
-# 1,448 of them unchanged by the second pass), and only the final report
-# said where, which a stopped run never writes.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 -drc_report_iter_step 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-# Two passes at most: each walks the whole die (22 minutes for the first in
-# run r23), and in run r23 the second left 1,448 of the first's 1,521
-# violations as they were. The flow's own bound is 64.
-lappend route_args -droute_end_iter 2
-# A pin without an access point (DRT-1231) can stop the router on a net that
-# was not touched. The wires of the nets that the message names are then
-# destroyed as well and the route is run again.
-# With no net changed the router is not run: even then it walks the whole
-# die, which took longer than 35 minutes in run r19.
-set attempts 0
-while {$rerouted > 0 && [catch {eco_step detailed_route detailed_route {*}$route_args} message]} {
-  incr attempts
-  set nets {}
-  foreach word [regexp -all -inline {[^\s,;:']+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-        set net [[$inst findITerm $pin_name] getNet]
+# route the changed nets, or apply the swaps
+set swap_only [expr {$rerouted == 0 && $added == 0 && $removed == 0 && $resized > 0 && $resized == $swapped}]
+if {!$swap_only} {
+  # route the changed nets
+  # The router writes its violations after every iteration: in runs r19 and
+  # r23 the first pass on the routed database raised over a thousand M1 and M2
+  # spacing violations far from the changed nets (r23: 1,521, then 1,453 with
+  # 1,448 of them unchanged by the second pass), and only the final report
+  # said where, which a stopped run never writes.
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 -drc_report_iter_step 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  # Two passes at most: each walks the whole die (22 minutes for the first in
+  # run r23), and in run r23 the second left 1,448 of the first's 1,521
+  # violations as they were. The flow's own bound is 64.
+  lappend route_args -droute_end_iter 2
+  # A pin without an access point (DRT-1231) can stop the router on a net that
+  # was not touched. The wires of the nets that the message names are then
+  # destroyed as well and the route is run again.
+  # With no net changed the router is not run: even then it walks the whole
+  # die, which took longer than 35 minutes in run r19.
+  set attempts 0
+  while {$rerouted > 0 && [catch {eco_step detailed_route detailed_route {*}$route_args} message]} {
+    incr attempts
+    set nets {}
+    foreach word [regexp -all -inline {[^\s,;:']+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+          set net [[$inst findITerm $pin_name] getNet]
+        }
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
       }
     }
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
+    if {$attempts > 3 || ![string match *DRT-1231* $message] || ![llength $nets]} {
+      eco_drop "detailed route stopped: $message"
+    }
+    foreach net [lsort -unique $nets] {
+      puts "ECO: wires of [$net getName] destroyed after DRT-1231"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-  if {$attempts > 3 || ![string match *DRT-1231* $message] || ![llength $nets]} {
-    eco_drop "detailed route stopped: $message"
+  set drc [expr {$rerouted > 0 ? [drt::detailed_route_num_drvs] : 0}]
+  if {$drc > 0} {
+    eco_drop "$drc routing violations remain after the router's passes (reports/5_2_eco_drc.rpt)"
   }
-  foreach net [lsort -unique $nets] {
-    puts "ECO: wires of [$net getName] destroyed after DRT-1231"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  if {![design_is_routed]} {
+    eco_drop "the design has unrouted nets after the router's passes"
   }
-}
-set drc [expr {$rerouted > 0 ? [drt::detailed_route_num_drvs] : 0}]
-if {$drc > 0} {
-  eco_drop "$drc routing violations remain after the router's passes (reports/5_2_eco_drc.rpt)"
-}
-if {![design_is_routed]} {
-  eco_drop "the design has unrouted nets after the router's passes"
-}
-log_cmd write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  log_cmd write_db $::env(RESULTS_DIR)/5_2_eco.odb
 
-# timing of the new wires
-# The database is already written, since extraction rewrites the wires.
-define_process_corner -ext_model_index 0 X
-eco_step extract extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-file delete $::env(DESIGN_NAME).totCap
-eco_read_spef $::env(RESULTS_DIR)/5_2_eco.spef
-eco_report after
-report_checks -path_delay max -scenes slow -format end -group_path_count 3
-report_checks -path_delay min -scenes fast -format end -group_path_count 3
+  # timing of the new wires
+  # The database is already written, since extraction rewrites the wires.
+  define_process_corner -ext_model_index 0 X
+  eco_step extract extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  file delete $::env(DESIGN_NAME).totCap
+  eco_read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  eco_report after
+  report_checks -path_delay max -scenes slow -format end -group_path_count 3
+  report_checks -path_delay min -scenes fast -format end -group_path_count 3
+
+} else {
+  # threshold-voltage swaps alone
+  # The resizer's swaps destroy the detailed wires of the swapped cells' nets
+  # (run r27: 23 swaps left 67 nets unrouted in this session, and the ECO was
+  # dropped), though a swap to a cell of the same footprint needs no new wire.
+  # When the repairs changed nothing but such swaps, they are applied by a
+  # session of its own (eco_swaps.tcl) to the routed database as read from
+  # disk, with odb's swapMaster, which keeps every wire; that session writes
+  # 5_2_eco.odb and stops if any net is then unrouted. The timing after the
+  # ECO is the repaired timing above, on the routed wires' parasitics.
+  set swap_file $::env(RESULTS_DIR)/5_2_eco_swaps.txt
+  set f [open $swap_file w]
+  set swaps 0
+  dict for {name cell} $cells_before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne [lindex $cell 0]} {
+      puts $f [list $name [lindex $cell 0] $master]
+      incr swaps
+    }
+  }
+  close $f
+  eco_step swaps exec openroad -no_init -exit -threads 1 \
+    [file join [file dirname [info script]] eco_swaps.tcl] >@ stdout 2>@ stderr
+  if {![file exists $::env(RESULTS_DIR)/5_2_eco.odb]} {
+    error "ECO: the swap session wrote no database"
+  }
+  dict set ::eco_slacks after [dict get $::eco_slacks repaired]
+  dict set ::eco_limits after [dict get $::eco_limits repaired]
+  set drc 0
+}
 
 # summary
 puts "ECO summary"
@@ -374,6 +412,8 @@ lassign [dict get $eco_limits after] slews_after caps_after
 puts "  slew violations $slews_before -> $slews_after, capacitance $caps_before -> $caps_after"
 if {$rerouted > 0} {
   puts "  routing violations: $drc"
+} elseif {$swap_only} {
+  puts "  routing violations: the router was not run; $swaps swaps applied with their wires kept"
 } else {
   puts "  routing violations: the router was not run, since no net changed"
 }
