@@ -202,7 +202,7 @@ the band, the core starting 1.08 um above the die's south edge), and join
 every M9 strap of their net that they cross. From those crossings the
 block meets a static drop of 2% of the supply at the power of its
 sustained workload, with each register file at its Liberty view's 5.56 mW
-(run r16: 1.29%). Fed at the north and south
+(run r27: 1.77%, 12.4 mV, at 134.9 mW). Fed at the north and south
 edges alone it cannot: the specification (Power grid) gives the figures.
 The drop of the parent's grid up to the crossings is the parent's own
 share of the chip's limit. M8 and M9 over the block belong to its grid,
@@ -312,31 +312,32 @@ kept with the record of the run whose database the views are made from.
 Measured clocks
 ---------------
 
-Run r23 (commit 59aecc7, finished without the ECO as r23b;
-``scripts/measure.sh`` on the sign-off's extracted parasitics):
-``clk_core`` 351.2 ps of insertion at SS (mean 293.1 ps over 8,602
-flip-flops; the target is 350) and 248.7 ps at FF, 79.4 ps of skew at SS
-and 78.6 ps at FF; ``lclk0`` to ``lclk3`` 120.0 to 180.0 ps of insertion
-and 7.7 to 38.9 ps of skew at SS. Sign-off read a clock slew of 23.8 ps at
-TT and a port skew of 39.2 ps on ``clk_core`` at SS. A parent balancing its
-tree to the block should take the latency from the timing models of the
-release run.
+Run r27 (commit d4948c1, ECO of beac67f; ``scripts/measure.sh`` on the
+sign-off's extracted parasitics): ``clk_core`` 327.5 ps of insertion at SS
+(mean 283.5 ps over 8,602 flip-flops; the target is 350) and 233.0 ps at
+FF, 72.2 ps of skew at SS and 75.3 ps at FF (at most 80); ``lclk0`` to
+``lclk3`` 122.4 to 183.7 ps of insertion and 11.0 to 42.5 ps of skew at
+SS, 77.5 to 131.1 ps and 8.6 to 40.4 ps at FF. Sign-off read a clock slew
+of 22.6 ps at TT and a port skew of 44.0 ps. The register files' clock
+pins are scheduled offsets (``doc/offsets.rst``), the largest 58.4 ps. The
+skew of ``clk_core`` has little margin: it was 96.5 ps in run r26, whose
+tree was built by the same steps, since the global routes move its
+arrivals by about 9 ps a flip-flop from one route to the next. A parent
+balancing its tree to the block should take the latency from the timing
+models of the release run.
 
 Open items
 ----------
 
-The block is not signed off. Until it is, the items below stand, each in
+The block is not signed off. The items below stand, each in
 ``signoff/pending`` with its figure and cause, or in the README:
 
-- data slew, 327.7 ps at SS and 328.1 ps at FF (at most 320, run r23) at
-  21 scan enables of one 81-pin leaf of ``scan_en``'s tree; the ECO stage
-  repaired it on the extracted parasitics but its incremental route did
-  not converge, and the head cuts such leaves before routing (f23c1e8,
-  run r24);
-- ``clk_core`` insertion 351.2 ps at SS against 350 (run r23, the
-  project's own measurement);
-- the figures recorded in ``runs/signoff.csv`` are not yet those of the
-  head;
-- the views and the offset table (``doc/offsets.rst``) were built from
-  run r23's final database in that run's folder (r23b, finished without
-  the ECO); they are not a release.
+- data slew up to 358.8 ps at FF and 348.9 ps at SS (at most 320) at
+  eight to ten pins of two gather select nets (run r27b); the flow's repair at global route left them, and
+  the ECO adds no buffer, since its incremental detailed route does not
+  converge on this design (over a thousand M1 and M2 spacing violations
+  far from the changed nets in runs r23 and r25, cause not found);
+- the figures recorded in ``runs/signoff.csv``, until they are recorded
+  from the release run;
+- the register files have a typical view only and no layout, so their
+  timing is an estimate and the GDS holds them as empty cells.

@@ -313,3 +313,23 @@ tool read each figure.
      - not run
      - not counted
      - `t10 <t10_balance_on_final_global_route.rst>`_
+   * - t11
+     - copy of r27's build folder
+     - the ECO with ``design_is_routed -verbose``: the resizer's 23 VT swaps had destroyed the wires of 67 nets; applied by odb's ``swapMaster`` in a session of their own, every net stayed routed
+     - -45.7 to +10.1 (ECO, flow extraction, SS)
+     - \-
+     - \-
+     - \-
+     - not run
+     - not counted
+     - `r27 <r27_own_leaf_eco_swaps.rst>`_
+   * - r27
+     - d4948c1, clean clone, empty build; brought to 0d53183 before detailed routing, to beac67f for r27b
+     - own leaf buffer for the flip-flop above the leaves; detailed route clean after iteration 4 (148 min); r27a: ECO dropped (unrouted nets after the resizer's swaps), SIGNOFF FAIL on setup and data slew; r27b: ECO swaps by odb, SIGNOFF OPEN (electrical: 10 gather select slews; record), own checks passed, clk_core 327.5 ps and 72.2 ps at SS, views built
+     - +10.1 (sign-off, SS func, r27b)
+     - 0
+     - +4.7 ps at FF (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 7,303.6 (sign-off)
+     - `r27 <r27_own_leaf_eco_swaps.rst>`_

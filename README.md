@@ -14,92 +14,76 @@ link, the epoch merge, a 640-bit fabric port and an AHB-Lite slave, at
 
 ![Routed design by unit](runs/route.png)
 
-The picture is the final database of run r23 (commit 59aecc7, finished without the ECO as r23b; `scripts/layout_picture.py`): cells coloured by unit, the register files outlined and labelled, the four slices and the north band, and the gather nets over 10 um.
+The picture is the final database of run r27b (commit d4948c1, ECO of
+beac67f; `scripts/layout_picture.py`): cells coloured by unit, the
+register files outlined and labelled, the four slices and the north band,
+and the gather nets over 10 um.
 
-## Status
+## Release 1.0
 
-**The block is not signed off, and release 1.0 has not been made.** The
-head is abdb022. Its flow inputs are those of run r26 (cc6c5d4 with the
-ECO of cc6c5d4; r26 itself ran the ECO of 567c01a, which abdb022 takes
-back out).
+**Release 1.0 is not signed off.** Its figures come from run r27b: a
+clean clone of d4948c1 with an empty build folder, brought to 0d53183
+before detailed routing and to beac67f (the ECO's swaps) for the ECO, fill,
+final database, sign-off, own checks and views (`runs/r27_own_leaf_eco_swaps.rst`).
+The commits after beac67f change only records and documents, so their
+flow inputs are those of r27b. `make signoff` of r27b ended:
 
-- **Run r26** (`runs/r26_tree_balanced_on_global_route.rst`): the tree of
-  `clk_core` is balanced on global-route parasitics, which ranked run
-  r23's latest flip-flops as the sign-off's extraction did (placement
-  parasitics erred by -32 to +39 ps a flip-flop): four delay buffers above
-  the latest leaves came out, and the latest arrival on those parasitics
-  is 370.6 ps against r25's 386.7 and r23's 395.2 (r23 measured 351.2 ps
-  at sign-off). The slew margin from the tree on is 30%. Detailed routing
-  ended clean (137 minutes); on the flow's extraction of the routed
-  database setup is +6.4 ps at SS, hold +2.6 ps at FF, and **no slew or
-  capacitance violation is left** (r25: 22 gather select pins up to
-  341.1 ps). The ECO's new hold swaps then broke setup (-1050.6 ps) and
-  the ECO stopped; they are taken out. The routed database went to the
-  sign-off without the ECO (r26b): SIGNOFF FAIL, 25 passed. **The data
-  slews are closed at sign-off** (electrical fails only on its stale
-  pending row, now removed); clocks fail on one link-clock pin at 93.1 ps
-  of slew at TT (at most 60; pending row `ocb:clocks`); the record is
-  open. The own measurement of r26b on the sign-off's parasitics **meets
-  `clk_core`'s insertion target (349.0 ps at SS, at most 350) but misses
-  its skew target: 96.5 ps at SS and 95.1 at FF (at most 80)**, since the
-  early leaves are still raised on placement parasitics; hold buffers are
-  5.95% of the cell area.
-- **Run r25** (the former head 6f96472) routed clean in 109 minutes; its
-  ECO raised 1,544 violations in the incremental route and was stopped
-  (`runs/r25_head_scan_order_se_split.rst`).
-- The last whole sign-off is still run r23's (59aecc7, finished without
-  the ECO as r23b): SIGNOFF FAIL on the data slew of 21 scan enables
-  (327.7 ps, at most 320) and on `runs/signoff.csv` (run r08's figures);
-  25 checks passed. Its figures are the table's below.
+    OPEN  electrical   slew/func/FF 10 pins over; worst place6433/A 358.8 ps (at most 320)
+    OPEN  record       runs/signoff.csv of run r08
+    SIGNOFF OPEN ocb (not signed off): 26 passed; open: electrical, record
 
-**The ECO stage has not completed a run that needed the router.** Its
-incremental detailed route raises over a thousand M1 and M2 spacing
-violations far from the changed nets (r23: 1,521; r25: 1,544), which later
-passes leave as they are. Setup repair by threshold-voltage swaps works
-without the router (r25: -9.8 to +12.1 ps). Where the router's violations
-lie is not yet known.
-
-**RTL freeze: commit 688acc8.** The RTL has not changed since. **Outline,
+and the project's own checks (scan shift, reset X simulation,
+`scripts/measure.sh`) passed. **Closed:** setup and hold in both modes at
+SS, TT and FF, clock slew, port skew, `clk_core`'s insertion and skew and
+every link clock's, the offsets, IR, routing, DRC, LVS, equivalence, gate
+simulation, crossings, power, the bench, coverage and mutants, cells and
+die area. **Open:** the data slew at eight to ten pins of two gather
+select nets (`signoff/pending`, `ocb:electrical`), and the record of the
+figures (`ocb:record`) until `runs/signoff.csv` is recorded from r27b.
+The RTL has not changed since its freeze at commit 688acc8. **Outline,
 fixed at RTL freeze:** core 211.68 x 105.84 um, die 213.84 x 108.00 um,
 23,095 um², the limit's goal on `die_area_um2`.
 
 ## Targets
 
-Each figure names the run that made it and its commit. r26b is run r26's
-routed database (commit cc6c5d4, ECO passed over) taken to sign-off; r23 is commit
-59aecc7 (its sign-off is r23b, finished without the ECO), r18 is commit
-835deec and r16 is commit 8dc6d29.
+Each figure is from run r27b (commit d4948c1, ECO of beac67f) unless the
+row names another run; "sign-off" is its `signoff run`, "measure" is
+`scripts/measure.sh` on the sign-off's extracted parasitics.
 
-| Target | Required | Measured | Run | State |
+| Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Sustained ingress rate (`bench_ingress_gbps`), three line buffers | at least 63.5 GB/s | 64.05 GB/s | r23 sign-off | met |
-| Sustained ingress rate, two line buffers (`make bench-lb2`) | at least 63.5 GB/s | 64.05 GB/s | bench of 809ab49 | met |
-| Latency, last flit to `fab_valid` (`bench_latency_cycles`) | at most 11 cycles | 8 cycles | r23 sign-off | met |
-| Line and branch coverage | at least 90% | met | r23 sign-off | met |
-| Mutants | every mutant caught | 30 of 30 (809ab49); passed in r23's sign-off | r23 sign-off | met |
-| Gate simulation, equivalence, RTL match, crossings of the final netlist | pass | pass | r23 sign-off | met |
-| Setup, both modes, SS/TT/FF | no negative slack | +2.6 ps at SS (func); outputs +16.0 ps; merge loop (head registers to header read enables) +177.7 ps | r23 sign-off | met |
-| Hold, both modes, SS/TT/FF | no negative slack | +7.0 ps at FF | r23 sign-off | met |
-| Data slew and capacitance | at most 320 ps | no pin over (r23: 327.7 ps at 21 scan enables) | r26b sign-off (cc6c5d4, ECO passed over) | met, not by the head's own `make signoff` |
-| Clock slew (sign-off) | at most 60 ps | 93.1 ps at TT at one pin of 10,570 (r23: 23.8 ps, none over) | r26b sign-off | missed |
-| Port skew (sign-off) | at most 50 ps | 39.2 ps (`clk_core`, SS) | r23 sign-off | met |
-| Clock insertion, `clk_core` | at most 350 ps | 349.0 ps at SS, 253.9 at FF (r23: 351.2 at SS) | r26b, `scripts/measure.sh` on sign-off's SPEF | met |
-| Clock skew, `clk_core` | at most 80 ps | 96.5 ps at SS, 95.1 at FF (r23: 79.4 and 78.6) | r26b, `scripts/measure.sh` on sign-off's SPEF | missed |
-| Clock insertion and skew, `lclk0` to `lclk3` | at most 350 and 80 ps | at most 180.0 ps and 38.9 ps at SS | r23, `scripts/measure.sh` | met |
-| Scheduled offsets | within 100 ps | largest 53.7 ps of 40 sinks | r23, `scripts/measure.sh` | met |
-| Hold-buffer area | at most 10% of cell area | 6.05% (4,414 cells) | r23, `scripts/measure.sh` | met |
-| SLVT share | at most 35% of instances | 9.87% | r23, `scripts/measure.sh` | met |
-| Cells | at most 70,000 | 45,477 placed | r23 sign-off | met |
-| Die area (goal) | at most 23,095 um² | 23,095 um² | r23 sign-off | met |
-| Static IR drop per rail | at most 2% | VDD 1.35% (9.43 mV), VSS 1.04% at 136.2 mW | r23 sign-off | met |
-| Routing, DRC, LVS | clean | 0 router violations; the sign-off deck passed on the 49 of 242 windows that the tool drew, and left 38,060 markers of 19 rules that the kit's stock blocks also break unjudged, as it does for every block; LVS matched | r23 sign-off | met |
-| Antennas | clean | the kit has no antenna rules | r23 sign-off | not applicable |
-| Recorded figures (`runs/signoff.csv`) | within 2% | still run r08's figures | r23 sign-off | missed |
+| Sustained ingress rate (`bench_ingress_gbps`), three line buffers | at least 63.5 GB/s | 64.05 GB/s | sign-off | met |
+| Sustained ingress rate, two line buffers (`make bench-lb2`) | at least 63.5 GB/s | 64.05 GB/s | bench of 9335245 | met |
+| Latency, last flit to `fab_valid` (`bench_latency_cycles`) | at most 11 cycles | 8 cycles | sign-off | met |
+| Line and branch coverage | at least 90% | 100% and 99.5% | sign-off | met |
+| Mutants | caught | 100% | sign-off | met |
+| Gate simulation, equivalence, RTL match, crossings of the final netlist | pass | pass | sign-off | met |
+| Setup, both modes, SS/TT/FF | no negative slack | +10.1 ps at SS (func), `u_merge.popped[31]` to `u_merge.out_beat[361]`; -45.7 ps before the ECO's 23 swaps | sign-off | met |
+| Hold, both modes, SS/TT/FF | no negative slack | +4.7 ps at FF | sign-off | met |
+| Data slew and capacitance | at most 320 ps | 358.8 ps at FF, 348.9 at SS, at 8 to 10 pins of two gather select nets | sign-off | missed (pending) |
+| Clock slew | at most 60 ps | 22.6 ps at TT (r26b: 93.1) | sign-off | met |
+| Port skew | at most 50 ps | 44.0 ps | sign-off | met |
+| Clock insertion, `clk_core` | at most 350 ps | 327.5 ps at SS, 233.0 at FF | measure | met |
+| Clock skew, `clk_core` | at most 80 ps | 72.2 ps at SS, 75.3 at FF (r26b: 96.5) | measure | met |
+| Clock insertion and skew, `lclk0` to `lclk3` | at most 350 and 80 ps | at most 183.7 ps and 42.5 ps at SS | measure | met |
+| Scheduled offsets | within 100 ps | largest 58.4 ps of 40 sinks | measure | met |
+| Hold-buffer area | at most 10% of cell area | 5.79% (4,143 cells) | measure | met |
+| SLVT share | at most 35% of instances | 8.91% | measure | met |
+| Cells | at most 70,000 | 44,735 placed | sign-off | met |
+| Die area (goal) | at most 23,095 um² | 23,095 um² | sign-off | met |
+| Static IR drop per rail | at most 2% | VDD 1.77% (12.4 mV), VSS 1.04% at 134.9 mW | sign-off | met |
+| Routing, DRC, LVS | clean | 0 router violations, 0 deck violations, LVS matched | sign-off | met |
+| Antennas | clean | the kit has no antenna rules | sign-off | not applicable |
+| Recorded figures (`runs/signoff.csv`) | within 2% | run r08's figures | sign-off | open (pending) |
 
 The static drop is judged with the power of the sustained workload at the
 typical corner, each register file at its Liberty view's power (5.56 mW).
 The block is fed where the parent's power straps cross its M9 straps, one
 pair every 21.6 um of its height, as the integration notes require.
+
+The `clk_core` skew has little margin: r26, whose tree was built by the
+same steps, measured 96.5 ps, and the global routes move its arrivals by
+about 9 ps a flip-flop from one route to the next (trial t10).
 
 Open items and their reasons are listed in `signoff/pending`. Runs that
 decided something are recorded in `runs/`, with their table in
@@ -111,7 +95,7 @@ decided something are recorded in `runs/`, with their table in
 netlist with and without supplies, SPEF at three corners and the SDC of
 both modes from the final database; `make signoff` builds them. The
 integration notes (section Hand-off views) say what each view leaves out.
-The views are not committed. The last were built by `make views` from run r23's final database (59aecc7, finished without the ECO as r23b), in about 8 minutes; they are not a release.
+The views are not committed. The views of release 1.0 were built by `make views` from run r27b's final database, as part of its `make signoff`.
 
 ## Known weaknesses
 
@@ -133,29 +117,34 @@ The views are not committed. The last were built by `make views` from run r23's 
   against 10%): the chains were stitched by clock gate before the gates were
   cloned.
 - The ECO stage on the routed database (`make eco`, run by
-  `make signoff`) has not yet completed a run that needed the router. Its
-  repairs work (r19: 3 slew misses with 2 cells; r23: 21 with one
-  buffer), but its incremental detailed route raises over a thousand M1
-  and M2 spacing violations away from the changed nets, which further
-  passes leave as they are (r23: 1,521, then 1,453; r25: 1,544), and the
-  router walks the whole die each pass (22 minutes for the first in r23).
-  The cause is not found. So the ECO repairs setup by threshold-voltage
-  swaps only (a swap to a cell of the same footprint keeps its wires),
-  inserts hold buffers only where hold is missed (margin 0, d4948c1), does
-  not run the router when no net changed, bounds the router to two passes,
-  and, if the route does not end clean, is dropped: the routed database
-  then goes on to fill unchanged, the sign-off judges it as routed, and
+  `make signoff`) repairs setup by threshold-voltage swaps, which it
+  applies in a session of its own with odb's `swapMaster`, keeping every
+  wire (beac67f; the resizer's own swaps destroyed the wires of the
+  swapped cells' nets, run r27a). It has not completed a run that needed
+  the router: its incremental detailed route raises over a thousand M1 and
+  M2 spacing violations away from the changed nets, which further passes
+  leave as they are (r23: 1,521, then 1,453; r25: 1,544), and the router
+  walks the whole die each pass. The cause is not found. So it inserts
+  hold buffers only where hold is missed (d4948c1), adds no slew buffer
+  that it cannot route (run r27b's gather select slews stay), bounds the
+  router to two passes, and, if the route does not end clean, is dropped:
+  the routed database then goes on to fill unchanged and
   `5_2_eco_dropped.txt` in the flow's reports says what was dropped and
   why (0d53183).
-- The leaf split that closes the clock slew made `clk_core`'s insertion
-  351.2 ps at SS on the sign-off's parasitics (r23; at most 350, r18
-  336.1) and its skew 79.4 ps (at most 80). Three attempts on it: gate
-  clones (r18, 336.1 ps but clock slew failed), the leaf split (r23,
-  351.2 ps), and balancing on global-route parasitics (r26b, 349.0 ps,
-  met, but the skew rose to 96.5 ps against at most 80).
+- The data slew of two gather select nets (r27b: up to 358.8 ps against
+  320) was closed in r26 by the 30% slew margin of the repair at global
+  route and came back in r27, whose routes differ; the margin is not
+  enough on every route, and the fix (a larger margin or splitting those
+  nets before routing) needs a new run from the clock tree.
+- `clk_core`'s insertion and skew were first met together in r27
+  (327.5 and 72.2 ps at SS). Before: gate clones (r18, 336.1 ps but clock
+  slew failed), the leaf split (r23, 351.2 ps and 79.4 ps), balancing on
+  global-route parasitics (r26b, 349.0 ps and 96.5 ps). r27's tree is
+  r26's steps; the difference is route-to-route variation, so the skew
+  margin is small.
 - Balancing on global-route parasitics put 3,920 hold buffers into the
-  tree's repair (r25: 1,599); all hold buffers together were 5.95% of the
-  cell area in r26b (at most 10%).
+  tree's repair (r25: 1,599; r27: 3,885); all hold buffers together were
+  5.79% of the cell area in r27b (at most 10%).
 - The early-leaf step still runs on placement parasitics; on global-route
   ones it ran away (trial t7, recorded in runs/r26). Balancing once more
   on the final global route (trial t10) widened the spread, since each
