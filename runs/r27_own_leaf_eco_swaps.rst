@@ -176,8 +176,11 @@ The own checks passed: the scan shift (16 chains, 10,562 scan flops), the
 reset X simulation, and ``scripts/measure.sh`` with the figures of r27a
 (the swaps touch no clock). The views were built by ``make views`` in the
 same make (about 8 minutes). ``doc/offsets.rst`` was written from this
-run by ``make offsets-doc RUN=r27b``. The merge loop's own slack was not
-read in this run.
+run by ``make offsets-doc RUN=r27b``. The merge loop (the head registers
+of ``u_merge`` to the header read enables), read with OpenSTA on the
+sign-off's ``SS.spef`` and ``flow/sdc/ocb_func.sdc`` on the final
+database: +184.4 ps at ``gen_link[1].u_hdr_ram.u_macro/ren_in`` (r23:
++177.7 ps).
 
 The gather select slews are the one class left. In r26 the same repair
 left none, so the 30% margin is not enough on every route; the fix needs a
