@@ -21,7 +21,8 @@ and the gather nets over 10 um.
 
 ## Release 1.0
 
-**Release 1.0 is not signed off.** Its figures come from run r27b: a
+**Release 1.0 is not signed off.** Its flow inputs are those of commit
+beac67f, and its figures come from run r27b: a
 clean clone of d4948c1 with an empty build folder, brought to 0d53183
 before detailed routing and to beac67f (the ECO's swaps) for the ECO, fill,
 final database, sign-off, own checks and views (`runs/r27_own_leaf_eco_swaps.rst`).
