@@ -337,7 +337,5 @@ The block is not signed off. The items below stand, each in
   the ECO adds no buffer, since its incremental detailed route does not
   converge on this design (over a thousand M1 and M2 spacing violations
   far from the changed nets in runs r23 and r25, cause not found);
-- the figures recorded in ``runs/signoff.csv``, until they are recorded
-  from the release run;
 - the register files have a typical view only and no layout, so their
   timing is an estimate and the GDS holds them as empty cells.

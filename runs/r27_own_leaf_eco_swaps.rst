@@ -186,3 +186,16 @@ The gather select slews are the one class left. In r26 the same repair
 left none, so the 30% margin is not enough on every route; the fix needs a
 new run from the clock tree (a larger margin on those nets, or their split
 before routing), which did not fit in the session.
+
+Record
+------
+
+``signoff run signoff/ocb.toml -j 8 --record`` on the same build folder
+(20:37 to 21:02) wrote ``runs/signoff.csv`` from r27b's figures. It failed
+only on the pending row ``ocb:record``, which no longer had anything to
+hold open, and the row is removed:
+
+::
+
+  FAIL  record       nothing fails under the pending row ocb:record: remove the row
+  SIGNOFF FAIL ocb (not signed off): 26 passed; failed: record; open: electrical

@@ -39,8 +39,12 @@ SS, TT and FF, clock slew, port skew, `clk_core`'s insertion and skew and
 every link clock's, the offsets, IR, routing, DRC, LVS, equivalence, gate
 simulation, crossings, power, the bench, coverage and mutants, cells and
 die area. **Open:** the data slew at eight to ten pins of two gather
-select nets (`signoff/pending`, `ocb:electrical`), and the record of the
-figures (`ocb:record`) until `runs/signoff.csv` is recorded from r27b.
+select nets (`signoff/pending`, `ocb:electrical`). The record of the
+figures, closed after the run: `signoff run --record` on r27b's build
+wrote `runs/signoff.csv` (its only failure was the then stale pending row
+`ocb:record`, which is removed). A sign-off with the file and the row
+removed has not been run; it is expected to be open on the data slew
+alone. `signoff run --release` was not run, since that item is open.
 The RTL has not changed since its freeze at commit 688acc8. **Outline,
 fixed at RTL freeze:** core 211.68 x 105.84 um, die 213.84 x 108.00 um,
 23,095 um², the limit's goal on `die_area_um2`.
@@ -75,7 +79,7 @@ row names another run; "sign-off" is its `signoff run`, "measure" is
 | Static IR drop per rail | at most 2% | VDD 1.77% (12.4 mV), VSS 1.04% at 134.9 mW | sign-off | met |
 | Routing, DRC, LVS | clean | 0 router violations, 0 deck violations, LVS matched | sign-off | met |
 | Antennas | clean | the kit has no antenna rules | sign-off | not applicable |
-| Recorded figures (`runs/signoff.csv`) | within 2% | run r08's figures | sign-off | open (pending) |
+| Recorded figures (`runs/signoff.csv`) | within 2% | recorded from r27b (`signoff run --record`) | sign-off | met |
 
 The static drop is judged with the power of the sustained workload at the
 typical corner, each register file at its Liberty view's power (5.56 mW).
