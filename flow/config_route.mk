@@ -42,6 +42,19 @@ export OCB_EARLY_LEAF_ROUNDS = 3
 # The flow's metric reports are left out; the project's own reports follow.
 export SKIP_REPORT_METRICS = 1
 
+# global route
+# After the global route's repairs, a data net whose load slew on global-route
+# parasitics is still above the repair's target (the limit less SLEW_MARGIN)
+# gets its loads split by location, each group behind a buffer of its own
+# (grt_post.tcl). The 320 ps are the kit libraries' max_transition, the
+# specification's data slew limit.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl
+export OCB_SPLIT_SLEW_LIMIT = 320
+export OCB_SPLIT_BUFFER = BUFx4f_ASAP7_75t_SL
+export OCB_SPLIT_LOADS = 12
+export OCB_SPLIT_SPREAD = 30
+export OCB_SPLIT_ROUNDS = 2
+
 # routing
 # The router writes its violations after every iteration, so that the first
 # iterations show where routing is hard.

@@ -27,6 +27,9 @@ FLOW_DONT_USE_LATE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_
 # 341.1 ps at _47297_/B2 on a gather select net (BUFx10, 62 loads), where
 # global-route parasitics read 245.1 ps, 1.39 times less; with a slew margin
 # of 30% the repair at global route aims at 224 ps, 311 ps at that ratio.
+# In run r27 the repair left one such net at 299.8 ps on global-route
+# parasitics, since it buffers on its own Steiner estimate of the wire: nets
+# still above the target after the repair are split by grt_post.tcl.
 FLOW_MARGINS_LATE = SLEW_MARGIN=30 CAP_MARGIN=10 SETUP_SLACK_MARGIN=45
 FLOW_SETTINGS_LATE = NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE_LATE)' 'VERILOG_FILES=$(FLOW_RTL)' \
   $(FLOW_MARGINS_LATE) $(FLOW_ARGS)
@@ -50,7 +53,7 @@ FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_DIR)/scripts/scan_stitch
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/sdc/ocb_flow.sdc \
   $(FLOW_DIR)/scripts/cts_pre.tcl $(FLOW_DIR)/scripts/gate_clones.tcl \
   $(FLOW_DIR)/scripts/cts_post.tcl
-FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha $(FLOW_DIR)/scripts/grt_post.tcl
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha $(FLOW_DIR)/scripts/final_pre.tcl
 
 define flow_hash
