@@ -202,7 +202,7 @@ the band, the core starting 1.08 um above the die's south edge), and join
 every M9 strap of their net that they cross. From those crossings the
 block meets a static drop of 2% of the supply at the power of its
 sustained workload, with each register file at its Liberty view's 5.56 mW
-(run r27: 1.77%, 12.4 mV, at 134.9 mW). Fed at the north and south
+(run r28: 1.76%, 12.3 mV, at 134.9 mW). Fed at the north and south
 edges alone it cannot: the specification (Power grid) gives the figures.
 The drop of the parent's grid up to the crossings is the parent's own
 share of the chip's limit. M8 and M9 over the block belong to its grid,
@@ -312,14 +312,14 @@ kept with the record of the run whose database the views are made from.
 Measured clocks
 ---------------
 
-Run r27 (commit d4948c1, ECO of beac67f; ``scripts/measure.sh`` on the
-sign-off's extracted parasitics): ``clk_core`` 327.5 ps of insertion at SS
-(mean 283.5 ps over 8,602 flip-flops; the target is 350) and 233.0 ps at
-FF, 72.2 ps of skew at SS and 75.3 ps at FF (at most 80); ``lclk0`` to
-``lclk3`` 122.4 to 183.7 ps of insertion and 11.0 to 42.5 ps of skew at
-SS, 77.5 to 131.1 ps and 8.6 to 40.4 ps at FF. Sign-off read a clock slew
-of 22.6 ps at TT and a port skew of 44.0 ps. The register files' clock
-pins are scheduled offsets (``doc/offsets.rst``), the largest 58.4 ps. The
+Run r28 (commit 2431e7f; ``scripts/measure.sh`` on the sign-off's
+extracted parasitics): ``clk_core`` 329.0 ps of insertion at SS (mean
+282.6 ps over 8,602 flip-flops; the target is 350) and 234.6 ps at FF,
+73.4 ps of skew at SS and 76.7 ps at FF (at most 80); ``lclk0`` to
+``lclk3`` 123.8 to 182.5 ps of insertion and 12.3 to 41.9 ps of skew at
+SS, 78.6 to 129.5 ps and 9.5 to 39.6 ps at FF. Sign-off read a clock slew
+of 21.9 ps at TT and a port skew of 27.5 ps. The register files' clock
+pins are scheduled offsets (``doc/offsets.rst``), the largest 57.8 ps. The
 skew of ``clk_core`` has little margin: it was 96.5 ps in run r26, whose
 tree was built by the same steps, since the global routes move its
 arrivals by about 9 ps a flip-flop from one route to the next. A parent
@@ -329,13 +329,13 @@ models of the release run.
 Open items
 ----------
 
-The block is not signed off. The items below stand, each in
-``signoff/pending`` with its figure and cause, or in the README:
+Run r28's sign-off has no open item (see the README for its verdict and
+the release run). These stand as known limits of the hand-off:
 
-- data slew up to 358.8 ps at FF and 348.9 ps at SS (at most 320) at
-  eight to ten pins of two gather select nets (run r27b); the flow's repair at global route left them, and
-  the ECO adds no buffer, since its incremental detailed route does not
-  converge on this design (over a thousand M1 and M2 spacing violations
-  far from the changed nets in runs r23 and r25, cause not found);
+- the ECO on the routed database adds no buffer, since its incremental
+  detailed route does not converge on this design (over a thousand M1
+  and M2 spacing violations far from the changed nets in runs r23 and
+  r25, cause not found); slew misses are closed before detailed routing
+  instead;
 - the register files have a typical view only and no layout, so their
   timing is an estimate and the GDS holds them as empty cells.

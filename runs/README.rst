@@ -333,3 +333,23 @@ tool read each figure.
      - 0 (router and deck)
      - 7,303.6 (sign-off)
      - `r27 <r27_own_leaf_eco_swaps.rst>`_
+   * - t12
+     - 2431e7f's global route on r27's clock-tree database (a work folder of its own)
+     - the split after the global route's repairs: net6434 (40 loads) in 8 groups, worst load slew 299.8 to 57.8 ps on global-route parasitics, no net left over the target
+     - -7.7 to +43.3 (global route, SS, flow)
+     - \-
+     - \-
+     - 0
+     - not run
+     - not counted
+     - `r28 <r28_grt_split.rst>`_
+   * - r28
+     - 2431e7f, clean clone, empty build, empty HOME
+     - gather select net split after global route; detailed route clean after iteration 7 (131.5 min); ECO one swap; sign-off failed only on the stale pending row ocb:electrical (no data slew over, worst 288.7 ps), own checks passed, clk_core 329.0 ps and 73.4/76.7 ps (SS/FF), views built
+     - +11.9 (sign-off, SS func)
+     - 0
+     - +5.9 ps at FF (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 7,304.5 (sign-off)
+     - `r28 <r28_grt_split.rst>`_
