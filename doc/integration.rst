@@ -229,10 +229,9 @@ Hand-off views
 database of the flow (``6_final.odb`` and ``6_final.gds``), and runs the
 flow first if that database is out of date. Every view is written by the
 tools from the database, and a step that fails or leaves a file missing or
-empty stops the target. Until the block signs off, the views are made from
-the best routed database (``FLOW_WORK`` names the work folder of its run),
-and the README says that the block is not signed off. The views are not
-committed.
+empty stops the target. The views of release 1.1 were made by
+``make views`` from run r28's final database, which signed off. The views
+are not committed.
 
 .. list-table::
    :header-rows: 1

@@ -873,6 +873,15 @@ and 3 in the east half, and a final 2:1 select stands under each fabric pin.
 The gather is still expected to be the worst congestion, and it is judged by
 the overflow and the congestion map of the first global route.
 
+The selects of the gather fan out to tens of multiplexers each, spread over
+a slice. A select net whose load slew on global-route parasitics is still
+above the repair's target after the global route's repairs (the 320 ps
+limit less the 30% slew margin) has its loads split by location, at most 12
+loads within 30 um behind a buffer of their own, before detailed routing
+(``flow/scripts/grt_post.tcl``; the rule serves every data net, and in run
+r28 it split one select net of 40 loads, whose extracted slew had reached
+358.8 ps in run r27).
+
 Clocks and trees
 ----------------
 

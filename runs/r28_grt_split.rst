@@ -158,3 +158,19 @@ figures:
   PASS  electrical   13 of 13 items passed
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS ocb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release
+-------
+
+With the new ``runs/signoff.csv`` committed (0484261),
+``signoff run signoff/ocb.toml -j 8 --release`` ran from the checkout on
+the same build folder (01:52 to 02:17 on 2026-12-25):
+
+::
+
+  PASS  lock         2 of 2 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS ocb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is release 1.1. ``.ci/run`` on a fresh clone of 0484261 with an
+empty ``HOME`` passed in the same hour.

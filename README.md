@@ -14,46 +14,44 @@ link, the epoch merge, a 640-bit fabric port and an AHB-Lite slave, at
 
 ![Routed design by unit](runs/route.png)
 
-The picture is the final database of run r27b (commit d4948c1, ECO of
-beac67f; `scripts/layout_picture.py`): cells coloured by unit, the
-register files outlined and labelled, the four slices and the north band,
-and the gather nets over 10 um.
+The picture is the final database of run r28 (commit 2431e7f;
+`scripts/layout_picture.py`): cells coloured by unit, the register files
+outlined and labelled, the four slices and the north band, and the gather
+nets over 10 um.
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is not signed off.** Its flow inputs are those of commit
-beac67f, and its figures come from run r27b: a
-clean clone of d4948c1 with an empty build folder, brought to 0d53183
-before detailed routing and to beac67f (the ECO's swaps) for the ECO, fill,
-final database, sign-off, own checks and views (`runs/r27_own_leaf_eco_swaps.rst`).
-The commits after beac67f change only records and documents, so their
-flow inputs are those of r27b. `make signoff` of r27b ended:
+**Release 1.1 is signed off: `signoff run --release` gave SIGNOFF PASS
+(29 passed, run from the checkout at 0484261 on run r28's build folder).** Its flow inputs are those of commit 2431e7f, and
+its figures come from run r28: `make signoff` in a clean clone of 2431e7f
+with an empty build folder and an empty `HOME`
+(`runs/r28_grt_split.rst`, excerpt in `runs/r28_signoff.txt`). That
+sign-off passed every check but one item, the pending row
+`ocb:electrical`, which had nothing left to hold open:
 
-    OPEN  electrical   slew/func/FF 10 pins over; worst place6433/A 358.8 ps (at most 320)
-    OPEN  record       runs/signoff.csv of run r08
-    SIGNOFF OPEN ocb (not signed off): 26 passed; open: electrical, record
+    FAIL  electrical   fail pending/*: nothing fails under the pending row ocb:electrical: remove the row
+    SIGNOFF FAIL ocb (not signed off): 27 passed; failed: electrical
 
-and the project's own checks (scan shift, reset X simulation,
-`scripts/measure.sh`) passed. **Closed:** setup and hold in both modes at
-SS, TT and FF, clock slew, port skew, `clk_core`'s insertion and skew and
-every link clock's, the offsets, IR, routing, DRC, LVS, equivalence, gate
-simulation, crossings, power, the bench, coverage and mutants, cells and
-die area. **Open:** the data slew at eight to ten pins of two gather
-select nets (`signoff/pending`, `ocb:electrical`). The record of the
-figures, closed after the run: `signoff run --record` on r27b's build
-wrote `runs/signoff.csv` (its only failure was the then stale pending row
-`ocb:record`, which is removed). A sign-off with the file and the row
-removed has not been run; it is expected to be open on the data slew
-alone. `signoff run --release` was not run, since that item is open.
-The RTL has not changed since its freeze at commit 688acc8. **Outline,
-fixed at RTL freeze:** core 211.68 x 105.84 um, die 213.84 x 108.00 um,
-23,095 um², the limit's goal on `die_area_um2`.
+The row was removed (0fad114), and from the checkout at the head, on
+r28's build folder, `signoff run --record` gave
+`SIGNOFF PASS ocb: 28 passed` and wrote `runs/signoff.csv`; then
+`signoff run --release` gave the release verdict above. The project's own
+checks (scan shift, reset X simulation, `scripts/measure.sh`) passed in
+r28's make, and its views were built there. The commits after 2431e7f
+change only the pending list, records and documents. **Open:** nothing in
+`signoff/pending`; the known weaknesses below stand. The RTL has not
+changed since its freeze at commit 688acc8. **Outline, fixed at RTL
+freeze:** core 211.68 x 105.84 um, die 213.84 x 108.00 um, 23,095 um²,
+the limit's goal on `die_area_um2`.
+
+Release 1.0 (run r27b, flow inputs of beac67f) was not signed off: ten
+data slews of one gather select net were over the limit.
 
 ## Targets
 
-Each figure is from run r27b (commit d4948c1, ECO of beac67f) unless the
-row names another run; "sign-off" is its `signoff run`, "measure" is
-`scripts/measure.sh` on the sign-off's extracted parasitics.
+Each figure is from run r28 (commit 2431e7f) unless the row names another
+run; "sign-off" is its `signoff run`, "measure" is `scripts/measure.sh` on
+the sign-off's extracted parasitics.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -63,34 +61,35 @@ row names another run; "sign-off" is its `signoff run`, "measure" is
 | Line and branch coverage | at least 90% | 100% and 99.5% | sign-off | met |
 | Mutants | caught | 100% | sign-off | met |
 | Gate simulation, equivalence, RTL match, crossings of the final netlist | pass | pass | sign-off | met |
-| Setup, both modes, SS/TT/FF | no negative slack | +10.1 ps at SS (func), `u_merge.popped[31]` to `u_merge.out_beat[361]`; -45.7 ps before the ECO's 23 swaps | sign-off | met |
-| Hold, both modes, SS/TT/FF | no negative slack | +4.7 ps at FF | sign-off | met |
-| Data slew and capacitance | at most 320 ps | 358.8 ps at FF, 348.9 at SS, at 8 to 10 pins of two gather select nets | sign-off | missed (pending) |
-| Clock slew | at most 60 ps | 22.6 ps at TT (r26b: 93.1) | sign-off | met |
-| Port skew | at most 50 ps | 44.0 ps | sign-off | met |
-| Clock insertion, `clk_core` | at most 350 ps | 327.5 ps at SS, 233.0 at FF | measure | met |
-| Clock skew, `clk_core` | at most 80 ps | 72.2 ps at SS, 75.3 at FF (r26b: 96.5) | measure | met |
-| Clock insertion and skew, `lclk0` to `lclk3` | at most 350 and 80 ps | at most 183.7 ps and 42.5 ps at SS | measure | met |
-| Scheduled offsets | within 100 ps | largest 58.4 ps of 40 sinks | measure | met |
+| Setup, both modes, SS/TT/FF | no negative slack | +11.9 ps at SS (func), `u_merge.popped[31]` to `u_merge.out_beat[211]` | sign-off | met |
+| Hold, both modes, SS/TT/FF | no negative slack | +5.9 ps at FF | sign-off | met |
+| Data slew and capacitance | at most 320 ps | 288.7 ps at SS (`place7119/A`), no pin over (r27b: 358.8 ps) | sign-off | met |
+| Clock slew | at most 60 ps | 21.9 ps at TT | sign-off | met |
+| Port skew | at most 50 ps | 27.5 ps | sign-off | met |
+| Clock insertion, `clk_core` | at most 350 ps | 329.0 ps at SS, 234.6 at FF | measure | met |
+| Clock skew, `clk_core` | at most 80 ps | 73.4 ps at SS, 76.7 at FF | measure | met |
+| Clock insertion and skew, `lclk0` to `lclk3` | at most 350 and 80 ps | at most 182.5 ps and 41.9 ps at SS | measure | met |
+| Scheduled offsets | within 100 ps | largest 57.8 ps of 40 sinks | measure | met |
 | Hold-buffer area | at most 10% of cell area | 5.79% (4,143 cells) | measure | met |
-| SLVT share | at most 35% of instances | 8.91% | measure | met |
-| Cells | at most 70,000 | 44,735 placed | sign-off | met |
+| SLVT share | at most 35% of instances | 8.93% | measure | met |
+| Cells | at most 70,000 | 44,743 placed | sign-off | met |
 | Die area (goal) | at most 23,095 um² | 23,095 um² | sign-off | met |
-| Static IR drop per rail | at most 2% | VDD 1.77% (12.4 mV), VSS 1.04% at 134.9 mW | sign-off | met |
+| Static IR drop per rail | at most 2% | VDD 1.76% (12.3 mV), VSS 1.04% at 134.9 mW | sign-off | met |
 | Routing, DRC, LVS | clean | 0 router violations, 0 deck violations, LVS matched | sign-off | met |
 | Antennas | clean | the kit has no antenna rules | sign-off | not applicable |
-| Recorded figures (`runs/signoff.csv`) | within 2% | recorded from r27b (`signoff run --record`) | sign-off | met |
+| Recorded figures (`runs/signoff.csv`) | within 2% | recorded from r28 (`signoff run --record`); r28's own sign-off was within 2% of r27b's record | sign-off | met |
 
 The static drop is judged with the power of the sustained workload at the
 typical corner, each register file at its Liberty view's power (5.56 mW).
 The block is fed where the parent's power straps cross its M9 straps, one
 pair every 21.6 um of its height, as the integration notes require.
 
-The `clk_core` skew has little margin: r26, whose tree was built by the
-same steps, measured 96.5 ps, and the global routes move its arrivals by
-about 9 ps a flip-flop from one route to the next (trial t10).
+The `clk_core` skew has little margin (3.3 ps at FF): r26, whose tree was
+built by the same steps, measured 96.5 ps, and the global routes move its
+arrivals by about 9 ps a flip-flop from one route to the next (trial t10).
 
-Open items and their reasons are listed in `signoff/pending`. Runs that
+Open items and their reasons would be listed in `signoff/pending`; the
+list is empty and the file is removed. Runs that
 decided something are recorded in `runs/`, with their table in
 `runs/README.rst`.
 
@@ -100,7 +99,7 @@ decided something are recorded in `runs/`, with their table in
 netlist with and without supplies, SPEF at three corners and the SDC of
 both modes from the final database; `make signoff` builds them. The
 integration notes (section Hand-off views) say what each view leaves out.
-The views are not committed. The views of release 1.0 were built by `make views` from run r27b's final database, as part of its `make signoff`.
+The views are not committed. The views of release 1.1 were built by `make views` from run r28's final database, as part of its `make signoff`.
 
 ## Known weaknesses
 
@@ -136,17 +135,21 @@ The views are not committed. The views of release 1.0 were built by `make views`
   the routed database then goes on to fill unchanged and
   `5_2_eco_dropped.txt` in the flow's reports says what was dropped and
   why (0d53183).
-- The data slew of two gather select nets (r27b: up to 358.8 ps against
-  320) was closed in r26 by the 30% slew margin of the repair at global
-  route and came back in r27, whose routes differ; the margin is not
-  enough on every route, and the fix (a larger margin or splitting those
-  nets before routing) needs a new run from the clock tree.
+- Data slews are closed before detailed routing: a net that the global
+  route's repair leaves above its target (224 ps) is split by
+  `grt_post.tcl` (2431e7f; one net in r28). Nets under the target rely on
+  the gap between global-route and extracted slews: r27's extraction read
+  1.16 times the global route's slew on average and 1.48 times at most,
+  and 1.48 times 224 ps would be 331 ps, over the limit. r28's worst data
+  slew is 288.7 ps. A miss found at sign-off cannot be repaired by the ECO
+  (above) and needs a run from the global route.
 - `clk_core`'s insertion and skew were first met together in r27
   (327.5 and 72.2 ps at SS). Before: gate clones (r18, 336.1 ps but clock
   slew failed), the leaf split (r23, 351.2 ps and 79.4 ps), balancing on
   global-route parasitics (r26b, 349.0 ps and 96.5 ps). r27's tree is
   r26's steps; the difference is route-to-route variation, so the skew
-  margin is small.
+  margin is small. r28 built the same tree bit for bit and measured 329.0
+  and 73.4 ps at SS, 76.7 ps of skew at FF.
 - Balancing on global-route parasitics put 3,920 hold buffers into the
   tree's repair (r25: 1,599; r27: 3,885); all hold buffers together were
   5.79% of the cell area in r27b (at most 10%).
