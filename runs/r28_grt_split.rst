@@ -174,3 +174,25 @@ the same build folder (01:52 to 02:17 on 2026-12-25):
 
 This is release 1.1. ``.ci/run`` on a fresh clone of 0484261 with an
 empty ``HOME`` passed in the same hour.
+
+make signoff at the head (r28h)
+-------------------------------
+
+``make signoff`` in a fresh clone of 895e46a, with a copy of r28's build
+folder (its sign-off folder left out) and an empty ``HOME``, 02:20 to
+03:06 on 2026-12-25. The stage hashes matched, so no flow stage was
+redone; the make ran the sign-off, the own checks and the views, and
+ended with status 0:
+
+::
+
+  SIGNOFF PASS ocb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  PASS: 16 chains, 10562 scan flops        (scan shift)
+  PASS                                      (reset X simulation)
+  measure: passed
+  views: corner_FF, corner_SS, corner_TT, layout, lef_check, sdc_func, sdc_shift built
+
+The clone has no lock folder beside it, so lock was not compared there;
+the record and release runs from the checkout passed it. A make from an
+empty build folder at this head has not been run; its flow inputs are
+those of r28's clean run.

@@ -38,7 +38,10 @@ r28's build folder, `signoff run --record` gave
 `signoff run --release` gave the release verdict above. The project's own
 checks (scan shift, reset X simulation, `scripts/measure.sh`) passed in
 r28's make, and its views were built there. The commits after 2431e7f
-change only the pending list, records and documents. **Open:** nothing in
+change only the pending list, records and documents; `make signoff` in a
+fresh clone of 895e46a with a copy of r28's build folder redid no flow
+stage and gave SIGNOFF PASS (28 passed), the own checks passed and the
+views were built (status 0). **Open:** nothing in
 `signoff/pending`; the known weaknesses below stand. The RTL has not
 changed since its freeze at commit 688acc8. **Outline, fixed at RTL
 freeze:** core 211.68 x 105.84 um, die 213.84 x 108.00 um, 23,095 um²,
