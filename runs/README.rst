@@ -353,3 +353,13 @@ tool read each figure.
      - 0 (router and deck)
      - 7,304.5 (sign-off)
      - `r28 <r28_grt_split.rst>`_
+   * - r28h
+     - 895e46a, fresh clone with a copy of r28's build folder
+     - make signoff at the head: no flow stage redone, SIGNOFF PASS (28 passed), own checks passed, views built, status 0
+     - +11.9 (sign-off, SS func)
+     - 0
+     - +5.9 ps at FF (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 7,304.5 (sign-off)
+     - `r28 <r28_grt_split.rst>`_
