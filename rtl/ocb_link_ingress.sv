@@ -122,8 +122,9 @@ module ocb_link_ingress
 
   assign core_clr_ack = core_clr_sync;
 
-  // only link_clr samples the asynchronously asserted reset, the rest of the domain
-  // clears from link_active a cycle later
+  // link_clr, linkN_up, the credit grants and the flit input register sample the
+  // asynchronously asserted reset, so that the port stops at the next lclkN edge;
+  // the rest of the domain clears from link_active a cycle later
   always_ff @(posedge lclk) begin
     if (!rst_n) begin
       link_clr <= 1'b1;
@@ -178,7 +179,7 @@ module ocb_link_ingress
       flit_valid_q  <= 1'b0;
       flit_window_q <= 1'b0;
     end else begin
-      flit_valid_q  <= link_valid && link_up;
+      flit_valid_q  <= link_valid && link_up && rst_n;
       flit_window_q <= link_up;
     end
   end
@@ -313,8 +314,8 @@ module ocb_link_ingress
   end
 
   // credits
-  assign hdr_grant  = link_up && up_next && (hdr_held_q < hdr_limit_q);
-  assign data_grant = link_up && up_next && (data_held_q < data_limit_q);
+  assign hdr_grant  = rst_n && link_up && up_next && (hdr_held_q < hdr_limit_q);
+  assign data_grant = rst_n && link_up && up_next && (data_held_q < data_limit_q);
 
   always_ff @(posedge lclk) begin
     link_hdr_credit  <= hdr_grant;
@@ -382,7 +383,7 @@ module ocb_link_ingress
   assign up_next = link_active && enable_q && enable_confirmed_q && (link_up || quiet_q[9]);
 
   always_ff @(posedge lclk) begin
-    link_up <= up_next;
+    link_up <= up_next && rst_n;
   end
 
   // dropped requests

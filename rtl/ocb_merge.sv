@@ -215,7 +215,7 @@ module ocb_merge
 
   // requests
   for (genvar n = 0; n < LINKS; n++) begin : gen_request
-    assign ready[n] = link_active[n] && head_valid[n] && numbered[n] && !skid_valid
+    assign ready[n] = epoch_valid && link_active[n] && head_valid[n] && numbered[n] && !skid_valid
                    && (is_read[n] || (head_has_line[n] && line_ready[n]));
     assign request_current[n] = ready[n] && number_current[n];
     assign request_next[n]    = ready[n] && number_next[n];

@@ -23,6 +23,7 @@ package ocb_tb_test;
     bit        stop_traffic;
     bit        stop_shuffle;
     int        traffic_threads;
+    bit        enabled_again;
 
     function new(virtual ocb_tb_if bus, int core_ps);
       this.bus = bus;
@@ -33,6 +34,7 @@ package ocb_tb_test;
       stop_traffic = 1'b0;
       stop_shuffle = 1'b0;
       traffic_threads = 0;
+      enabled_again = 1'b0;
     endfunction
 
     task run(string test);
@@ -54,6 +56,8 @@ package ocb_tb_test;
         "hdr_zero": run_hdr_zero();
         "capacity": run_capacity();
         "uncredited": run_uncredited();
+        "first_epoch_order": run_first_epoch_order();
+        "link_reset_edge": run_link_reset_edge();
         default: fail($sformatf("unknown test %s", test));
       endcase
       conclude();
@@ -628,11 +632,60 @@ package ocb_tb_test;
       settle_credits();
       check_status(4'hf, epoch);
 
+      // one link at a time behind a stall
+      for (int n = 0; n < 4; n++)
+        staged_backlog(n);
+      check_counters();
+      check_status(4'hf, epoch);
+
       // full queues behind a held epoch
       fill_behind_epoch(1'b0);
       fill_behind_epoch(1'b1);
       check_counters();
       settle_credits();
+    endtask
+
+    // With the fabric stalled, the output and skid registers and every line buffer of the link hold a write, and more
+    // wait in its queues. Once fab_ready rises only this link is granted, faster than its buffers refill, so each
+    // buffer is taken while another holds a line and is refilled behind the head.
+    task staged_backlog(int link);
+      int offset;
+      int first_beat;
+      int staged;
+      realtime period_ns;
+      sink.mode = READY_LOW;
+      open_epoch();
+      for (int i = 0; i < 16; i++) begin
+        if (i % 4 == 3) begin
+          offset = $urandom_range(1, 31);
+          send(link, request(KIND_WRITE, offset, $urandom_range(33, 64 - offset)));
+        end else begin
+          send(link, full_write());
+        end
+      end
+      while (!links[link].idle())
+        @(posedge bus.clk_core);
+      cycles(40);
+
+      // release
+      first_beat = sink.transfer_log.size();
+      sink.log_transfers = 1'b1;
+      sink.mode = READY_HIGH;
+      drain(1000.0);
+      sink.log_transfers = 1'b0;
+      check(sink.transfer_log.size() - first_beat == 16,
+            $sformatf("%0d beats after link %0d's stall, 16 writes were sent", sink.transfer_log.size() - first_beat,
+                      link));
+
+      // the staged writes leave back to back
+      period_ns = real'(core_ps) / 1000.0;
+      staged = 1;
+      while (staged < LINE_BUFFERS + 2 && first_beat + staged < sink.transfer_log.size()
+             && sink.transfer_log[first_beat + staged] - sink.transfer_log[first_beat + staged - 1] < 1.5 * period_ns)
+        staged++;
+      check(staged == LINE_BUFFERS + 2,
+            $sformatf("only %0d beats back to back after link %0d's stall, %0d were staged", staged, link,
+                      LINE_BUFFERS + 2));
     endtask
 
     // Link 1 stays at the current epoch, so link 0's requests of the next one fill its queues while nothing issues.
@@ -1069,7 +1122,7 @@ package ocb_tb_test;
     // core reset alone
     task run_core_reset();
       int earlier;
-      watchdog_ns = 20000.0;
+      watchdog_ns = 22000.0;
       start(4'hf);
       fork
         spray(1000, 10);
@@ -1138,6 +1191,12 @@ package ocb_tb_test;
 
       // with a header limit of 1 the last old header holds the credit for the new marker
       rejoin_unset(0, 1, 32'h0000_4000);
+
+      // a late first marker that carries the later epoch
+      core_reset(2, 4'h0);
+      while (links[0].up)
+        @(posedge bus.clk_core);
+      earliest_first_epoch();
     endtask
 
     // After a core reset the first requests of a link wait for the first marker of a late link. The link is disabled
@@ -1290,7 +1349,7 @@ package ocb_tb_test;
       real delay_ns;
       real offsets [6];
       int reset_links [6];
-      watchdog_ns = 24000.0;
+      watchdog_ns = 44000.0;
       links[3].forward_delay = 100;
       links[3].back_delay = 20;
       start(4'hf);
@@ -1377,6 +1436,9 @@ package ocb_tb_test;
       drain(1000.0);
       check_counters();
       check_status(4'hf, epoch);
+
+      // resets between two link edges and at the end of the quiet time
+      reset_edges();
     endtask
 
     // With the fabric stalled and only this link busy, the output and skid registers take two reads and the rest
@@ -2081,6 +2143,302 @@ package ocb_tb_test;
       check_counters();
       settle_credits();
       check_status(4'hf, epoch);
+    endtask
+
+    // STATUS read back to back, each value with the time of the edge that ends its data phase
+    task status_every_cycle(int count, inout logic [31:0] values[$], inout realtime ends[$]);
+      access_t accesses[$];
+      realtime started;
+      for (int i = 0; i < count; i++)
+        accesses.push_back(access(1'b0, STATUS));
+      @(posedge bus.clk_core);
+      started = $realtime;
+      ahb.run(accesses);
+      for (int i = 0; i < count; i++) begin
+        values.push_back(accesses[i].data);
+        ends.push_back(started + real'((i + 2) * core_ps) / 1000.0);
+      end
+    endtask
+
+    // Link 0's sender sees link0_up 255 cycles late, after the sender has opened epoch 0 on link 1, so link 0's
+    // first marker carries 0 and arrives behind link 1's reads of epoch 255. The first epoch is 255, the earliest.
+    // Entered with every link disabled and no epoch set.
+    task earliest_first_epoch();
+      logic [31:0] status;
+      logic [31:0] values[$];
+      realtime ends[$];
+      realtime limit;
+      realtime invalid_end;
+      int first_valid;
+      int first_beat;
+      int earlier;
+      epoch = 255;
+      links[0].back_delay = 255;
+      earlier = sink.transfers;
+      first_beat = sink.transfer_log.size();
+      sink.log_transfers = 1'b1;
+      ahb.write(CTRL, 32'h3);
+
+      // link 1 first, with marker 255 ahead of its reads
+      send(1, request(KIND_READ, 0, 8));
+      send(1, request(KIND_READ, 8, 8));
+      limit = $realtime + 2000.0;
+      while (!links[1].up && $realtime < limit)
+        @(posedge bus.clk_core);
+      check(links[1].up && !links[0].up,
+            $sformatf("senders see link0_up %b and link1_up %b before epoch 0 is opened, expected 0 and 1",
+                      links[0].up, links[1].up));
+
+      // epoch 0 on link 1, and link 0's reads behind its first marker
+      open_epoch();
+      send(1, request(KIND_READ, 16, 8));
+      send(1, request(KIND_READ, 24, 8));
+      send(0, request(KIND_READ, 32, 8));
+      send(0, request(KIND_READ, 40, 8));
+      while (!links[1].idle())
+        @(posedge bus.clk_core);
+      cycles(30);
+      check(!links[0].up && sink.transfers == earlier,
+            $sformatf("%0d requests issued before link 0 sent its first marker (its sender sees link0_up %b)",
+                      sink.transfers - earlier, links[0].up));
+      ahb.read(STATUS, status);
+      check(status[16] === 1'b0, $sformatf("STATUS reads %h before link 0 has passed a marker", status));
+
+      // every cycle from link 0's first marker until its reads have left
+      while (!links[0].up && $realtime < limit)
+        @(posedge bus.clk_core);
+      status_every_cycle(160, values, ends);
+      check(sink.transfers - earlier == 6, $sformatf("%0d of 6 reads issued while STATUS was read", sink.transfers - earlier));
+
+      // A beat presented in a cycle was granted in an earlier one, so none may leave at the edge after a data
+      // phase that read EPOCH_VALID low.
+      first_valid = -1;
+      invalid_end = 0.0;
+      for (int i = 0; i < values.size(); i++) begin
+        if (values[i][16] === 1'b1) begin
+          if (first_valid < 0)
+            first_valid = i;
+        end else begin
+          invalid_end = ends[i];
+          check(first_valid < 0, $sformatf("STATUS reads %h after EPOCH_VALID was set", values[i]));
+        end
+      end
+      check(first_valid > 0, $sformatf("EPOCH_VALID %0s while link 0's first marker was on its way",
+                                       first_valid < 0 ? "did not rise" : "was already set"));
+      if (first_valid > 0)
+        check(values[first_valid][15:8] === 8'd255,
+              $sformatf("first epoch %0d, expected 255, the earliest of 255 (link 1) and 0 (link 0)",
+                        values[first_valid][15:8]));
+      if (sink.transfer_log.size() > first_beat)
+        check(sink.transfer_log[first_beat] > invalid_end + 1.5 * real'(core_ps) / 1000.0,
+              $sformatf("a request left the fabric port at %0.3f ns, granted while STATUS read EPOCH_VALID 0 up to %0.3f ns",
+                        sink.transfer_log[first_beat], invalid_end));
+      sink.log_transfers = 1'b0;
+
+      drain(1000.0);
+      check_counters();
+      check_status(4'h3, epoch);
+    endtask
+
+    task run_first_epoch_order();
+      watchdog_ns = 6000.0;
+      start(4'h0);
+      earliest_first_epoch();
+    endtask
+
+    // lrstN_n falls offset_ps after the next lclkN edge. E1 is the edge after the fall, and whatever the port drives
+    // after E1 is sampled at E2. With reads set, the sender, which still sees the link up, puts a read on the link
+    // for E2 and one for E3.
+    task reset_after_edge(int link, int offset_ps, string when, bit reads, output logic up_before);
+      int granted;
+      int ignored;
+      int rises;
+      bit up_seen;
+      link_edge(link);
+      #(real'(offset_ps) * 1ps);
+      up_before = bus.link_up[link];
+      assert_link_reset(link);
+      ignored = links[link].ignored;
+      if (reads) begin
+        send(link, request(KIND_READ, 0, 8));
+        send(link, request(KIND_READ, 16, 8));
+      end
+      link_edge(link);
+      #(1ps);
+      granted = links[link].hdr_granted + links[link].data_granted;
+      up_seen = 1'b0;
+      for (int k = 2; k <= 12; k++) begin
+        if (!up_seen)
+          check(bus.link_up[link] === 1'b0, $sformatf("link%0d_up is high at E%0d, lrst%0d_n fell %0d ps after an edge %0s",
+                                                      link, k, link, offset_ps, when));
+        up_seen = up_seen || bus.link_up[link] !== 1'b0;
+        link_edge(link);
+        #(1ps);
+        check(links[link].hdr_granted + links[link].data_granted == granted,
+              $sformatf("link%0d credit sampled at E%0d with lrst%0d_n low, it fell %0d ps after an edge %0s", link, k,
+                        link, offset_ps, when));
+        granted = links[link].hdr_granted + links[link].data_granted;
+        if (reads && k <= 3)
+          check(links[link].ignored == ignored + k - 1,
+                $sformatf("the read for E%0d was not on link %0d at that edge", k, link));
+      end
+      rises = links[link].up_rises;
+      lrst_n[link] = 1'b1;
+      apply();
+      wait_rejoin(link, rises, 2000.0);
+    endtask
+
+    task wait_credits(int link);
+      realtime limit;
+      limit = $realtime + 1000.0;
+      while ((links[link].hdr_credits < links[link].hdr_limit || links[link].data_credits < links[link].data_limit)
+             && $realtime < limit)
+        @(posedge bus.clk_core);
+      check(links[link].hdr_credits == links[link].hdr_limit && links[link].data_credits == links[link].data_limit,
+            $sformatf("link %0d sender holds %0d header and %0d data credits, limits %0d and %0d", link,
+                      links[link].hdr_credits, links[link].data_credits, links[link].hdr_limit, links[link].data_limit));
+    endtask
+
+    // the link is up and idle, and its sender holds every credit
+    task reset_idle_link(int link, int offset_ps);
+      logic up_before;
+      int earlier;
+      wait_credits(link);
+      ahb.write(DROPS + 4 * link, 32'h0);
+      model.clear_drops(link);
+      ahb.write(DISCARDS + 4 * link, 32'h0);
+      model.clear_discards(link);
+      earlier = sink.transfers;
+      reset_after_edge(link, offset_ps, "on an idle link", 1'b1, up_before);
+      check(up_before === 1'b1, $sformatf("link%0d_up was %b when its reset fell", link, up_before));
+      cycles(50);
+      check(sink.transfers == earlier, $sformatf("%0d beats issued after reads were sent into the reset of link %0d",
+                                                 sink.transfers - earlier, link));
+      ahb.expect_value(DROPS + 4 * link, 32'h0, $sformatf("DROPS%0d after reads sent into its reset", link));
+      ahb.expect_value(DISCARDS + 4 * link, 32'h0, $sformatf("DISCARDS%0d after reads sent into its reset", link));
+      wait_credits(link);
+    endtask
+
+    task enable_after_disable(int link);
+      logic [31:0] status;
+      int reads;
+      reads = 0;
+      do begin
+        ahb.read(STATUS, status);
+        reads++;
+      end while (status[link] && reads < 40);
+      check(!status[link], $sformatf("STATUS.UP[%0d] still set 120 cycles after link%0d_up fell", link, link));
+      ahb.write(CTRL, 32'hf);
+      enabled_again = 1'b1;
+    endtask
+
+    // The link is enabled again as soon as the core side has taken the disable, long before the quiet time ends,
+    // so linkN_up rises a fixed number of lclkN edges after it fell. Returns 1 ps after the edge of the fall.
+    task disable_and_enable(int link);
+      logic [3:0] enables;
+      int edges;
+      enables = 4'hf;
+      enables[link] = 1'b0;
+      enabled_again = 1'b0;
+      ahb.write(CTRL, {28'd0, enables});
+      edges = 0;
+      do begin
+        link_edge(link);
+        #(1ps);
+        edges++;
+      end while (bus.link_up[link] !== 1'b0 && edges < 40);
+      check(bus.link_up[link] === 1'b0, $sformatf("link%0d_up still high 40 cycles after the disable", link));
+      fork
+        enable_after_disable(link);
+      join_none
+    endtask
+
+    task measure_rise(int link, output int rise);
+      disable_and_enable(link);
+      rise = 0;
+      while (bus.link_up[link] !== 1'b1 && rise < 1000) begin
+        link_edge(link);
+        #(1ps);
+        rise++;
+      end
+      check(bus.link_up[link] === 1'b1, $sformatf("link%0d_up did not rise within 1000 cycles of its fall", link));
+      $display("link%0d_up rises at the %0dth lclk%0d edge after its fall", link, rise, link);
+      wait_link_up(link, 1000.0);
+      wait_credits(link);
+    endtask
+
+    function string quiet_point(int link, int shift);
+      string cycles;
+      cycles = shift == 1 || shift == -1 ? "cycle" : "cycles";
+      if (shift == 0)
+        return "as the quiet time ends";
+      if (shift < 0)
+        return $sformatf("%0d %0s before the quiet time ends", -shift, cycles);
+      return $sformatf("%0d %0s after link%0d_up rose", shift, cycles, link);
+    endfunction
+
+    // shift counts link cycles from the edge at which linkN_up would rise to E1
+    task reset_at_rise(int link, int rise, int shift, int offset_ps);
+      logic up_before;
+      disable_and_enable(link);
+      repeat (rise + shift - 2)
+        link_edge(link);
+      check(enabled_again, $sformatf("link %0d not enabled again %0d cycles after its disable", link, rise + shift - 2));
+      reset_after_edge(link, offset_ps, quiet_point(link, shift), 1'b0, up_before);
+      check(up_before === (shift > 0), $sformatf("link%0d_up was %b when its reset fell %0s", link, up_before,
+                                                 quiet_point(link, shift)));
+      wait_credits(link);
+    endtask
+
+    // Entered with every link enabled, up and idle at the reset limits. The senders see linkN_up at least 4 cycles
+    // late, so that they still put reads on a link after its reset has fallen.
+    task reset_edges();
+      int offsets [3];
+      int shifts [4];
+      int rise;
+      for (int n = 0; n < 4; n++)
+        links[n].forward_delay = 0;
+      open_epoch();
+      for (int n = 0; n < 4; n++)
+        send(n, random_request());
+      drain(1000.0);
+
+      // A longer return path repeats the last return that the sender saw, so it is set only once no credit has
+      // been returned for some cycles.
+      for (int n = 0; n < 4; n++)
+        wait_credits(n);
+      cycles(10);
+      for (int n = 0; n < 4; n++)
+        if (links[n].back_delay < 4)
+          links[n].back_delay = 4;
+
+      // each link idle, then around the end of its quiet time
+      offsets = '{100, 500, 900};
+      shifts = '{-1, 1, 1, -1};
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 3; i++)
+          reset_idle_link(n, offsets[(n + i) % 3]);
+        measure_rise(n, rise);
+        reset_at_rise(n, rise, 0, offsets[n % 3]);
+        reset_at_rise(n, rise, shifts[n], offsets[(n + 1) % 3]);
+        check_counters();
+      end
+
+      // every link carries traffic afterwards
+      open_epoch();
+      for (int n = 0; n < 4; n++)
+        for (int i = 0; i < 6; i++)
+          send(n, random_request());
+      drain(2000.0);
+      check_counters();
+      settle_credits();
+      check_status(4'hf, epoch);
+    endtask
+
+    task run_link_reset_edge();
+      watchdog_ns = 30000.0;
+      start(4'hf);
+      reset_edges();
     endtask
 
   endclass

@@ -10,11 +10,12 @@ mkdir -p "$work/original/rtl"
 work=$(cd "$work" && pwd -P)
 
 if ! "$root/tests/bench_sim.sh" "$work/original" "$work/original/rtl" +test=short +test=errors +test=hdr_zero \
-     +test=capacity +test=uncredited +test=core_reset +test=workload > "$work/original.log" 2>&1; then
+     +test=capacity +test=uncredited +test=core_reset +test=workload +test=first_epoch_order \
+     +test=link_reset_edge > "$work/original.log" 2>&1; then
   echo "FAIL: the bench fails on rtl/, see $work/original.log"
   exit 1
 fi
-echo "original: short, errors, hdr_zero, capacity, uncredited, core_reset and workload pass"
+echo "original: short, errors, hdr_zero, capacity, uncredited, core_reset, workload, first_epoch_order and link_reset_edge pass"
 
 # bad_copy NAME FILE TEST MESSAGE: the run must fail, and with MESSAGE
 bad_copy() {
@@ -56,5 +57,11 @@ bad_copy first_epoch_await ocb_merge.sv +test=core_reset "ERROR: .* not drained 
 
 # the data limits reset to 32
 bad_copy data_limit_reset ocb_regs.sv +test=workload "ERROR: .* LIMIT0 before the workload reads"
+
+# before the first epoch is set, a link whose number is 0 counts as current, so its reads pass those of epoch 255
+bad_copy grant_before_epoch ocb_merge.sv +test=first_epoch_order "ERROR: .* order model: beat .* of epoch 0 issued while link 1 holds"
+
+# linkN_up, the credits and the flit register ignore the link reset until link_active falls two lclkN edges later
+bad_copy late_port_reset ocb_link_ingress.sv +test=link_reset_edge "ERROR: .* link[0-3]_up is high at E2"
 
 echo "bench test: passed"
