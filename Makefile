@@ -7,8 +7,6 @@ SIGNOFF := signoff run signoff/ocb.toml -j 8
 all: place
 
 include flow/flow.mk
-include flow/release.mk
-include flow/change.mk
 include flow/views.mk
 
 # the README's test command
@@ -34,11 +32,6 @@ bench-lb2:
 .PHONY: bench-cases
 bench-cases:
 	tests/cases/bench/run.sh build/bench-cases
-
-# the ECO patch on small netlists, and on bad ones that it must reject
-.PHONY: eco-cases
-eco-cases:
-	tests/cases/eco/run.sh build/eco-cases
 
 # bench runs on a gate netlist, as in make gate-case NETLIST=path TEST="hdr_zero short"
 GATE_CASE_WORK ?= build/gate-case/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
@@ -70,11 +63,16 @@ scan-place: $(PLACED_ODB)
 	tests/cases/scan/run.sh build/scan/place/shift/3_place.v
 	tests/cases/xcheck/run.sh build/scan/place/shift/3_place.v
 
-ci-flow: place place-check floorplan-test early power-sources scan-place
+# the synchronizer check on placed copies with a pair parted or loaded
+.PHONY: sync-cases
+sync-cases: $(PLACED_ODB)
+	tests/cases/sync/run.sh $(PLACED_ODB) build/sync-cases
+
+ci-flow: place place-check sync-cases floorplan-test early power-sources scan-place
 
 # The whole sign-off of the final database, the project's own checks of what
 # the command does not measure, and the hand-off views. All three always run.
-FINAL_NETLIST = $(CHANGE_RESULTS)/6_final.v
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 
 signoff: finish
 	status=0; \
@@ -92,6 +90,7 @@ own-checks: finish
 	status=0; \
 	scripts/scan_shift.py $(FINAL_NETLIST) --work build/scan/final/shift || status=1; \
 	scripts/reset_xcheck.py $(FINAL_NETLIST) --work build/scan/final/xcheck || status=1; \
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_sync.tcl || status=1; \
 	if [ -f $(SIGNOFF_SPEF)/SS.spef ] && [ -f $(SIGNOFF_SPEF)/FF.spef ]; then \
 	  export MEASURE_SLOW_SPEF=$(SIGNOFF_SPEF)/SS.spef MEASURE_FAST_SPEF=$(SIGNOFF_SPEF)/FF.spef; \
 	fi; \

@@ -63,15 +63,17 @@ Clocks
      - PHY module N, asynchronous to ``clk_core`` and to each other
      - South, beside link N
 
-A link clock may run slower than nominal, down to a quarter of the
-``clk_core`` frequency, and may change its frequency only while its
-``lrstN_n`` is low.
+A link clock may run up to 0.5% above 1.0 GHz, or slower, down to a
+quarter of the ``clk_core`` frequency, and may change its frequency only
+while its ``lrstN_n`` is low.
 
 The block divides no clock and generates none. ``lclkN`` must run
-whenever link N is enabled and while ``lrstN_n`` is low, because the
-clearing of the link is carried by flip-flops of its own domain. A link
-whose clock stops while it is enabled holds the other links at the next
-epoch until a core reset.
+from the write that sets ``CTRL.EN[N]`` until ``STATUS.UP[N]`` reads 0
+after the write that clears it, and while ``lrstN_n`` is low, because the
+clearing of the link and the two handshake rounds of a disable are carried
+by flip-flops of its own domain. A link whose clock stops earlier stays in
+the epoch check and holds the other links at the next epoch until a core
+reset.
 
 Resets and sequencing
 ---------------------
@@ -225,77 +227,11 @@ netlist after scan insertion, and the RTL ties ``scan_out`` low.
 Changes after release
 ---------------------
 
-A released block is changed by an ECO on its final database, so that a late
-change costs no new layout. Release 1.2 is release 1.1's final database with
-one functional change made this way: a 0 written to ``LIMITn.HDR`` is stored
-as 1. The same commands serve every later change.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Command
-     - What it does
-   * - ``make release-1.1``
-     - Rebuilds release 1.1's final database from the files of its commit
-       (0484261) into ``build/release-1.1``, with that commit's own
-       Makefile. It needs a clone with the repository's history. From an
-       empty folder it takes about three hours, most of it in detailed
-       routing.
-   * - ``make change``
-     - The ECO of the head's RTL on that database, into the ``eco`` results
-       of ``build/flow``. ``make finish`` and ``make signoff`` run it.
-   * - ``make change-noop``
-     - The ECO with no change (the released netlist against itself), judged
-       by the sign-off's frozen check.
-
-The ECO runs in these steps, each a database or file of its own that is made
-again when the content of its inputs changes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Script
-     - What it does
-   * - Patch
-     - ``scripts/eco_patch.py``
-     - Compares the released and the new synthesized netlist endpoint by
-       endpoint (register, macro and output port inputs, matched by name).
-       Cones of the same structure are equal. Other cones are compared as
-       functions of their leaves, over every input pattern up to 20 leaves
-       and otherwise by a SAT proof. For each changed endpoint it writes the
-       new cone, with every gate that the released netlist already has
-       (same structure) taken from there.
-   * - Place
-     - ``flow/scripts/eco_change.tcl``
-     - Applies the patch to the released database by name, removes the gates
-       that the change leaves without loads, and places each new cell on the
-       fill sites nearest the mean of its pins. No other cell moves, and the
-       clock tree is not touched.
-   * - Route
-     - ``flow/scripts/eco_route.py``
-     - Routes the nets whose pins changed, with every other net as it was
-       routed. The router moves another net only where it must to end
-       clean, and the step lists each such net. The clock nets' non-default
-       rule is lifted from their wires for the route, and each clock wire
-       goes back as it was, tapers included. Empty sites are filled as in
-       the flow.
-   * - Repair
-     - ``flow/scripts/eco_repair.tcl``
-     - Times the changed design on the sign-off's own extraction and repairs
-       only the paths of the change (threshold-voltage swaps for setup,
-       delay buffers for hold), placed and routed as above.
-   * - Finish
-     - The flow's final report and GDS
-     - As for any run of the flow.
-
-What is kept is every cell of release 1.1, in its place and with its master,
-except the gates that the patch removes and the fill cells under new cells,
-and every wire except those of the changed nets and of nets freed for them.
-The sign-off freezes this (section ``[frozen]`` of ``signoff/ocb.toml``):
-its start is release 1.1's final database, and placement, clock tree, pins,
-pin order and outline are held to it, with exceptions only for what the
-change needs.
+Release 1.2 was release 1.1's final database with one register change made
+by ECO. Release 1.3 changes the placement of every synchronizer, which an
+ECO that keeps the placement cannot do, so it is laid out by the whole flow
+(``make finish``). The ECO flow of release 1.2 is kept in
+``eco/release-1.2``, outside the build and CI, and runs at commit 5ce3996.
 
 Hand-off views
 --------------
@@ -304,9 +240,7 @@ Hand-off views
 database of the flow (``6_final.odb`` and ``6_final.gds``), and runs the
 flow first if that database is out of date. Every view is written by the
 tools from the database, and a step that fails or leaves a file missing or
-empty stops the target. The views of release 1.2 were made by
-``make views`` from run r30e's final database, and those of release 1.1
-from run r28's. The views are not committed.
+empty stops the target. The views are not committed.
 
 .. list-table::
    :header-rows: 1

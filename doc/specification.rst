@@ -116,13 +116,15 @@ Macros, clock gates and synchronizers are used only through these wrappers.
        with ``ren`` low it holds.
    * - ``ocb_sync2``
      - Gray pointers and single-bit levels
-     - Two flip-flops without reset (``stage1_q``, ``stage2_q``), ``WIDTH``
-       bits wide.
+     - Two flip-flops without reset (``stage1_q``, ``stage2_n_q``),
+       ``WIDTH`` bits wide. The second stage holds the inverse, so that with
+       the kit's flip-flops, whose only output is inverted, the first stage
+       drives the second with no gate between them.
    * - ``ocb_reset_sync``
      - ``lrstN_n`` in each ingress
      - Asserts asynchronously and releases through two flip-flops on
-       ``lclkN``. With ``test_mode`` high ``arst_n`` passes straight
-       through. These are the only flip-flops with an asynchronous reset.
+       ``lclkN``, the second holding the inverse as in ``ocb_sync2``. With
+       ``test_mode`` high ``arst_n`` passes straight through. These are the only flip-flops with an asynchronous reset.
    * - ``ocb_clock_gate``
      - Line buffers, head, output and skid registers
      - The kit cell ``ICGx1_ASAP7_75t_R`` (``u_icg``). Registers on ``gclk``
@@ -299,8 +301,8 @@ the following rules in every core cycle.
    the new epoch. The first marker to arrive is not always the earliest,
    because links come up at different times and the sender can open an
    epoch in between.
-#. A request at the head is eligible when its link is numbered, the link's
-   number equals ``current`` and, for a write or a flag, its line is staged.
+#. A request at the head is eligible when ``epoch_valid`` is high, its link
+   is numbered, the link's number equals ``current`` and, for a write or a flag, its line is staged.
    A read needs no line.
 #. ``current`` advances by one in the cycle in which every link in the check
    is finished. Eligibility in that cycle is judged against the new number,
@@ -423,7 +425,11 @@ Resets and clearing
 -------------------
 
 Every flip-flop resets synchronously, from a reset named ``rst_n`` inside
-its module, except the two stages inside ``ocb_reset_sync``.
+its module, except the two stages inside ``ocb_reset_sync``. In the
+ingress, ``link_clr``, ``linkN_up``, the credit grants and the flit input
+register take the reset synchronizer's output, which falls with
+``lrstN_n``, so that the link port stops at the next ``lclkN`` edge. The
+rest of the link domain clears from ``link_active`` one edge later.
 ``rst_core_n`` is the AHB-Lite HRESETn and arrives synchronous to
 ``clk_core``, so the core domain uses it directly and leaves reset at the
 same edge as the AHB master. Each ``lrstN_n`` enters its link domain through
@@ -651,6 +657,27 @@ that time over the flip-flop's time constant. A bit of a Gray pointer
 changes at most every other cycle, which bounds its data rate in the formula
 at 500 MHz. The kit's Liberty gives neither the time constant nor the window,
 so no MTBF figure is claimed.
+
+That time holds only while the two stages stand together. The flow places
+the second stage of each of the 148 synchronizer bits (``ocb_sync2`` and
+``ocb_reset_sync``) against its first stage in the same row, fixes both, and
+keeps repairs off the net between them. On the scan chain the first stage is
+followed by its own second stage, so in shift it drives no other scan input.
+The project's synchronizer check holds every placed and final layout to
+these limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - Rows of the two stages
+     - The same row
+   * - Distance between their centres
+     - At most 2.0 um (a flip-flop's width and ten sites)
+   * - Loads of the first stage's output
+     - The second stage's data input, and its scan input where it is a scan
+       flip-flop
 
 Sizes and margins
 -----------------
@@ -981,8 +1008,8 @@ Scan chains are stitched by the flow per clock domain, so no chain changes
 clock and no lockup latch is needed. There are 16 chains, one per
 ``scan_in`` and ``scan_out`` pair. They are divided between the domains
 in proportion to their flip-flops, one per link domain of 490 flip-flops
-and twelve in ``clk_core`` of 716 or 717, and none ends on the first stage
-of a synchronizer. Within its stripe of the die a chain takes the
+and twelve in ``clk_core`` of about 716, and each first stage of a
+synchronizer is followed by its own second stage. Within its stripe of the die a chain takes the
 flip-flops of one clock net together (a clock gate's output or the
 domain's ungated clock), so that neighbours on a chain share a branch of
 the tree; ordered by location alone, the skew between branches needed
@@ -1190,7 +1217,8 @@ counter and the credit account of every link, including that no queue entry
 is overwritten while in use.
 
 The testbench has the runs below, under 40 seconds together. ``test=random``
-runs with two seeds, so the sign-off takes twelve runs, its maximum.
+runs with two seeds, so the sign-off takes twelve runs, its maximum, and two
+of the runs below are sections at the end of another run.
 
 .. list-table::
    :header-rows: 1
@@ -1213,10 +1241,12 @@ runs with two seeds, so the sign-off takes twelve runs, its maximum.
    * - ``test=backpressure``
      - ``fab_ready`` toggling every cycle, and long stalls. Link 0's queues
        filled at the reset limits behind an epoch that link 1 holds, by
-       writes with an idle cycle before each data flit and by reads
+       writes with an idle cycle before each data flit and by reads. Each
+       link in turn stalled with its output, skid and three line buffers
+       full of writes
      - No beat lost or repeated. The sender's credits plus the requests
-       not yet issued reach the interface's bound for a link whose requests
-       wait, and never pass it
+       not yet granted reach the interface's bound for a link whose requests
+       wait, and never pass it. The staged beats leave back to back
    * - ``test=config``
      - Register access, limits (0, 0x7F00 and 0xFFFF written to each),
        enables, disable and enable again, an AHB write and read-back in the
@@ -1231,12 +1261,24 @@ runs with two seeds, so the sign-off takes twelve runs, its maximum.
        enabled one at a time, and a link disabled and enabled again with
        requests queued before the first epoch, also at a header limit of 1
      - ``linkN_up`` falls in time, no entry overwritten, epoch taken from the
-       first markers
+       first markers. Then ``test=first_epoch_order``
+   * - ``test=first_epoch_order``
+     - After a core reset, link 1 up with marker 255 and two reads, then
+       epoch 0 opened. Link 0's sender sees ``link0_up`` 255 cycles late, so
+       its first marker carries 0
+     - Nothing issued before link 0's marker, the first epoch is 255, and
+       ``STATUS.EPOCH_VALID`` reads 1 before any request is issued
    * - ``test=link_reset``
      - Each ``lrstN_n`` alone in mid-traffic, in the cycle of an epoch
        advance, held long while other links run, and short with a slow link
      - Other links complete, ``DISCARDSn``, quiet time, a flit in the first
-       cycle after the reset ignored
+       cycle after the reset ignored. Then ``test=link_reset_edge``
+   * - ``test=link_reset_edge``
+     - On each idle link, ``lrstN_n`` falls 100, 500 and 900 ps after an
+       ``lclkN`` edge, with reads sent at the second and third edges after
+       it, and again as the quiet time ends
+     - ``linkN_up`` sampled low and no credit sampled from the second edge
+       on, nothing issued from the reads, ``DROPSn`` and ``DISCARDSn`` 0
    * - ``test=rejoin``
      - Disable with writes queued, enable again before they drain under a
        fabric stall, stale link number, header limit lowered to 1 while 100

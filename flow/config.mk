@@ -53,7 +53,7 @@ export OCB_TEST_MODE_BUFFER = BUFx4f_ASAP7_75t_R
 # A net that drives only scan enables is cut into groups of at most this many
 # pins (repair_setup.tcl).
 export OCB_SE_GROUP = 40
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_post.tcl
 
 # The settings of the clock tree and later stages stand in their own file, so
 # that a change there leaves synthesis, floorplan and placement as they are.

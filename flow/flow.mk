@@ -49,7 +49,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_ROOT)/design.json $(FLOW_RTL) $(FLOW_DIR)/config.mk \
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(FLOW_DIR)/scripts/die_size.tcl \
   $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/pdn.tcl $(FLOW_DIR)/scripts/pdn_post.tcl
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_DIR)/scripts/scan_stitch.tcl \
-  $(FLOW_DIR)/scripts/repair_setup.tcl $(FLOW_DIR)/scripts/connect_supplies.tcl
+  $(FLOW_DIR)/scripts/repair_setup.tcl $(FLOW_DIR)/scripts/place_post.tcl
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/sdc/ocb_flow.sdc \
   $(FLOW_DIR)/scripts/cts_pre.tcl $(FLOW_DIR)/scripts/gate_clones.tcl \
   $(FLOW_DIR)/scripts/cts_post.tcl
@@ -62,7 +62,7 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco fill finish finish-flow flow_force
+.PHONY: synth floorplan place cts grt route eco fill finish flow_force
 flow_force:
 
 $(FLOW_STAMPS)/synth.sha: flow_force
@@ -90,11 +90,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_2_route.odb
 fill: $(FLOW_RESULTS)/5_route.odb
-# The final database of the release is release 1.1's with the change made by
-# ECO (flow/change.mk). The head's RTL taken through the whole flow ends at
-# finish-flow.
-finish: change
-finish-flow: $(FLOW_RESULTS)/6_final.gds
+finish: $(FLOW_RESULTS)/6_final.gds
 
 # The scan swap runs in a session of its own, without constraints, so that no
 # exception loses a pin of a replaced flop. The names stay, so the SDC still holds.
@@ -142,6 +138,7 @@ flow-step-%:
 place-check: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_7_ci_checks
 	$(FLOW_ROOT)/scripts/check_floorplan.sh
+	CHECK_DB=$< openroad -no_init -exit $(FLOW_ROOT)/scripts/check_sync.tcl
 
 place-report: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_6_report

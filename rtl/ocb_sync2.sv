@@ -7,13 +7,16 @@ module ocb_sync2 #(
 );
 
   logic [WIDTH-1:0] stage1_q;
-  logic [WIDTH-1:0] stage2_q;
+  logic [WIDTH-1:0] stage2_n_q;
 
+  // The second stage holds the inverse. The kit's flip-flops have only an
+  // inverted output, so the first stage then drives the second directly, with
+  // no inverter on the node that must resolve.
   always_ff @(posedge clk) begin
-    stage1_q <= d;
-    stage2_q <= stage1_q;
+    stage1_q   <= d;
+    stage2_n_q <= ~stage1_q;
   end
 
-  assign q = stage2_q;
+  assign q = ~stage2_n_q;
 
 endmodule

@@ -2,7 +2,7 @@
 # usage: scripts/measure.sh [database.odb]
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
-database=${1:-$root/build/flow/results/asap7/ocb/eco/6_final.odb}
+database=${1:-$root/build/flow/results/asap7/ocb/base/6_final.odb}
 if [ ! -f "$database" ]; then
   echo "measure: no database $database"
   exit 1

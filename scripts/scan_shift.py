@@ -11,7 +11,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-FINAL_NETLIST = ROOT / "build/flow/results/asap7/ocb/eco/6_final.v"
+FINAL_NETLIST = ROOT / "build/flow/results/asap7/ocb/base/6_final.v"
 LIBERTY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 THRESHOLDS = ("RVT", "LVT", "SLVT")

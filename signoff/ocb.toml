@@ -2,28 +2,10 @@ include = ["signoff/ocb.limits.toml", "signoff/ocb.sources.toml"]
 design = "design.json"
 patience = 4
 
-# The design is release 1.1's final database with the change of release 1.2
-# made by ECO (flow/change.mk). The ECO's repair step reads the parasitics of
-# its routed database before the final one exists (-D database=5_2_eco), and
-# the ECO with no change is judged in a folder of its own
-# (-D variant=eco_noop).
-[vars]
-variant = "eco"
-database = "6_final"
-
 [files]
 synth = "build/flow/results/asap7/ocb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ocb/$variant/$database.odb"
-gds = "build/flow/results/asap7/ocb/$variant/6_final.gds"
-
-[frozen]
-start = "build/release-1.1/flow/results/asap7/ocb/base/6_final.odb"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = [
-  "_54315_", "_54329_", "_54620_", "_54601_", "_54313_", "_54314_",
-  "_54328_", "_54619_", "_54600_"
-]
-reason = "Release 1.2's change (a 0 written to LIMITn.HDR is stored as 1) removes the nine gates of the old next-state logic of u_regs.hdr_limit_q[0..3][0] that it leaves without loads (runs/r30). The 19 fill cells under its new cells are not judged."
+odb = "build/flow/results/asap7/ocb/base/6_final.odb"
+gds = "build/flow/results/asap7/ocb/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -71,7 +53,7 @@ reason = "Gray read pointers, one bit changes per clk_core cycle; synthesis merg
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_link*.u_stage.core_clr*", "gen_link*.u_stage.u_link_clr_sync.q*", "gen_link*.u_ingress.link_clr*", "gen_link*.u_ingress.u_core_clr_sync.q*"]
+from = ["gen_link*.u_stage.core_clr*", "gen_link*.u_stage.u_link_clr_sync.stage2_n_q*", "gen_link*.u_ingress.link_clr*", "gen_link*.u_ingress.u_core_clr_sync.stage2_n_q*"]
 reason = "clear levels and their acknowledges, held until the other side has answered"
 
 [[crossing]]

@@ -265,6 +265,30 @@ foreach entry $leaf_buffers {
 }
 puts [format "OCB: %d leaf nets, %d split by %d more buffers, %d buffers moved to their flip-flops, the farthest by %.1f um" \
   [llength $leaf_buffers] $leaf_split $leaf_copies $leaf_moves $leaf_farthest]
+
+# 0b. Synchronizer pairs on one leaf net.
+# The net between the two stages of a synchronizer is kept free of repairs,
+# so its hold slack rests on the two clock pins arriving together. A second
+# stage that the tree or the split above put on another leaf net than its
+# first stage is moved to the first stage's net, one site away.
+set pairs_moved 0
+foreach first [$block getInsts] {
+  if {![string match *stage1_q* [$first getName]] || [$first findITerm QN] eq "NULL"} {
+    continue
+  }
+  set clock [[$first findITerm CLK] getNet]
+  foreach iterm [[[$first findITerm QN] getNet] getITerms] {
+    set second [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [string match *stage2_n_q* [$second getName]]
+        && [[$second findITerm CLK] getNet] ne $clock} {
+      set pin [$second findITerm CLK]
+      $pin disconnect
+      $pin connect $clock
+      incr pairs_moved
+    }
+  }
+}
+puts "OCB: $pairs_moved second stages of synchronizers moved to their first stage's leaf net"
 set leaves_of {}
 set index 0
 foreach entry $::ocb_macro_clock_pins {

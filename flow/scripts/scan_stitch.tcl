@@ -1,5 +1,30 @@
 set block [ord::get_db_block]
 
+# synchronizer pairs
+# Each second stage is put beside its first stage, so that legalization keeps
+# them together, and follows it on the scan chain.
+set sync_pairs {}
+foreach inst [$block getInsts] {
+  if {![string match *stage1_q* [$inst getName]] || [$inst findITerm QN] eq "NULL"} {
+    continue
+  }
+  set second {}
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$load getName] ne [$inst getName] && [[$iterm getMTerm] getName] eq "D"
+        && [string match *stage2_n_q* [$load getName]]} {
+      lappend second $load
+    }
+  }
+  if {[llength $second] != 1} {
+    utl::error FLW 1 "[$inst getName] drives [llength $second] second stages"
+  }
+  set box [$inst getBBox]
+  $second setLocation [$box xMax] [$box yMin]
+  dict set sync_pairs [$inst getName] $second
+}
+puts "synchronizer pairs: [dict size $sync_pairs]"
+
 # domains
 # Chain N of the first four takes the scan flops of lclkN, and chains 4 to 15
 # share those of clk_core, as the SDC times them.
@@ -146,9 +171,17 @@ dict for {clock chains} $domains {
   foreach chain $chains flops [order_chains [dict get $scan_flops $clock] [llength $chains]] {
     # A chain must not end on the first stage of a synchronizer, whose output may
     # be metastable when shifting stops, so the last other flop moves to the end.
-    set last [llength $flops]
-    while {[string match *stage1_q* [[lindex $flops [incr last -1]] getName]]} {}
-    set flops [concat [lreplace $flops $last $last] [lrange $flops $last $last]]
+    set paired {}
+    foreach inst $flops {
+      if {[string match *stage2_n_q* [$inst getName]]} {
+        continue
+      }
+      lappend paired $inst
+      if {[dict exists $sync_pairs [$inst getName]]} {
+        lappend paired [dict get $sync_pairs [$inst getName]]
+      }
+    }
+    set flops $paired
 
     set scan_in "scan_in\[$chain\]"
     set input [port_buffer $scan_in scan_in_buffer_$chain]
@@ -185,3 +218,9 @@ dict for {clock chains} $domains {
 }
 close $file
 puts "scan chains: $lengths flops"
+
+# The first stage's output then has only its second stage's data and scan
+# inputs, and no repair may buffer it.
+dict for {name second} $sync_pairs {
+  [[[$block findInst $name] findITerm QN] getNet] setDoNotTouch 1
+}

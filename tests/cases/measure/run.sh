@@ -3,7 +3,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-database=$(realpath "${1:-$root/build/flow/results/asap7/ocb/eco/6_final.odb}")
+database=$(realpath "${1:-$root/build/flow/results/asap7/ocb/base/6_final.odb}")
 work=$root/build/measure/cases
 mkdir -p "$work"
 sink='gen_link[0].u_hdr_ram.u_macro/rclk'

@@ -4,7 +4,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-database=${VIEWS_ODB:-$root/build/flow/results/asap7/ocb/eco/6_final.odb}
+database=${VIEWS_ODB:-$root/build/flow/results/asap7/ocb/base/6_final.odb}
 abstract=${VIEWS_LEF:-$root/build/views/ocb.lef}
 sources=$root/signoff/ocb.sources.toml
 work=${VIEWS_WORK:-$root/build/views/work/cases}

@@ -3,7 +3,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-input=${1:-$root/build/flow/results/asap7/ocb/eco/6_final.v}
+input=${1:-$root/build/flow/results/asap7/ocb/base/6_final.v}
 work=$root/build/scan/cases/xcheck
 mkdir -p "$work"
 
