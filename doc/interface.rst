@@ -34,9 +34,9 @@ Clocks and resets
      - in
      - 1
      - Link clocks, 1.0 GHz nominal, one per PHY module. Each is asynchronous
-       to ``clk_core`` and to the other link clocks. A link clock can run
-       slower, down to a quarter of the ``clk_core`` frequency, and can change
-       its frequency only while ``lrstN_n`` is low.
+       to ``clk_core`` and to the other link clocks. A link clock can run up
+       to 0.5% above 1.0 GHz and slower, down to a quarter of the ``clk_core``
+       frequency, and can change its frequency only while ``lrstN_n`` is low.
    * - ``lrst0_n`` to ``lrst3_n``
      - in
      - 1
@@ -118,7 +118,7 @@ defined value.
      - out
      - 64
      - Byte enables of the line, one per byte. For a posted write or flag,
-       bytes ``addr[5:0]`` to ``addr[5:0] + count - 1`` are enabled. For an
+       bytes ``addr[5:0]`` to ``addr[5:0] + count`` (the field value) are enabled. For an
        ordered read all are low.
 
 AHB-Lite slave
@@ -266,8 +266,8 @@ still holds queued requests is therefore granted only the free space.
 The core side frees an entry as soon as it reads it, ahead of the fabric
 port. It reads the head header of a link and the one behind it, and stages
 up to three lines of the link (``LINE_BUFFERS`` in the specification). While
-none of a link's requests is issued, the credits that its sender holds plus
-its requests taken and not yet issued therefore never exceed 130 headers and
+none of a link's requests is granted, the credits that its sender holds plus
+its requests taken and not yet granted therefore never exceed 130 headers and
 67 lines.
 
 A link whose ``LIMITn.DATA`` is 0 is granted no data credit, so it carries
@@ -281,8 +281,13 @@ only markers and ordered reads.
 - ``linkN_up`` has been low for the quiet time of at least 512 ``lclkN``
   cycles, counted from its last fall or from the end of the link's clear.
 
+A core reset reaches the link side through a synchronizer, so ``linkN_up``
+can still rise in the 8 ``lclkN`` cycles after ``rst_core_n`` falls, and
+then falls within them.
+
 The first credit is granted at the first ``lclkN`` edge after ``linkN_up``
-rises. A credit can be used by a flit taken at any later edge.
+rises. A credit can be used by a flit taken at any later edge, the first
+such edge being the one at which the sender first samples the pulse high.
 
 Each time ``linkN_up`` rises, both ends start with no credits. Each time it
 falls, the sender discards the credits that it holds. Flits that arrive
@@ -311,11 +316,14 @@ together. It drops, and counts in ``DROPSn``, a request that:
 - is not a marker and arrives before the first marker since ``linkN_up``
   rose (it consumes its credits, which are granted again);
 - leaves its line (``addr[5:0] + count > 63``), for any kind but a marker;
-  it consumes its credits, which are granted again, and the data flits
-  that its chunk count gives (up to 5) are dropped with it.
+  it consumes its credits, which are granted again, and for a posted write
+  or flag the data flits that its chunk count gives (up to 5) are dropped
+  with it.
 
-A request that is still incomplete when ``linkN_up`` falls is dropped and
-counted once. A drop never changes the epoch state, and the requests after
+A request that is still incomplete when ``linkN_up`` falls is dropped. It is
+counted once when a disable takes ``linkN_up`` down, and not counted when a
+link reset does. A drop is counted when its header is taken, an incomplete
+request when ``linkN_up`` falls. A drop never changes the epoch state, and the requests after
 it are handled normally.
 
 As an uncredited request consumes no credit, the sender keeps every credit
@@ -344,8 +352,10 @@ when it is 128 to 255.
   section Round-robin order below.
 - A link is in the epoch check while its acknowledged enable is set or its
   queue holds a request. A link in reset is not in the check.
-- A link that has left reset or has just been enabled awaits a marker.
-  Requests still queued from before keep the number that they were sent
+- A link that has left reset, or whose ``STATUS.UP[N]`` has risen, awaits a
+  marker. A link whose ``CTRL.EN[N]`` is cleared and set again before
+  ``STATUS.UP[N]`` falls stays in the epoch check with the number that it
+  holds. Requests still queued from before keep the number that they were sent
   under. Once they have left, the link is unfinished whatever number it
   holds until its new marker passes, also while that marker is queued but
   not yet at the head.
@@ -444,7 +454,8 @@ when ``rst_core_n`` is low. A link reset changes no register except
      - 0xF0
      - [3:0] ``UP``: link N is up as the core side sees it (acknowledged
        enable set and the link out of reset). [7:4] ``RST``: link N is in
-       reset or clearing. [15:8] ``EPOCH``: current epoch number.
+       reset or clearing. The clearing ends within 16 cycles of the slower
+       clock after the reset ends. [15:8] ``EPOCH``: current epoch number.
        [16] ``EPOCH_VALID``: the current epoch has been taken from a
        marker.
    * - 0x08
@@ -452,7 +463,9 @@ when ``rst_core_n`` is low. A link reset changes no register except
      - RW
      - 0x0
      - [31:0] Requests transferred on the fabric port, wrapping. A
-       transfer is counted in the cycle after it. A write clears it.
+       transfer at a ``clk_core`` edge is counted from the next edge on. A
+       beat transferred at an edge at which ``rst_core_n`` is low is not
+       counted. A write clears it.
    * - 0x0C
      - ``EPOCH_ERRORS``
      - RW
@@ -492,7 +505,7 @@ Access rules
   handshake, within 32 cycles of the slower clock. ``STATUS.UP`` shows the
   enable that the core side holds. It rises with the first handshake round
   that returns the enable, and falls only when a second consecutive round
-  returns the disable, at least 8 and at most 64 cycles of the slower clock
+  returns the disable, at least 4 and at most 64 cycles of the slower clock
   after ``linkN_up`` falls. By then every header that the link took before the
   disable has reached the core side. ``linkN_up`` rises only after a second
   round has delivered the enable, and after the quiet time, so the core side
@@ -534,7 +547,12 @@ Each reset can be asserted alone, at any time, also in mid-traffic.
   after ``rst_core_n`` rises completes normally.
 
 ``lrstN_n`` low
-  Link N's ingress is cleared at once and ``linkN_up`` falls. The core
+  Link N's ingress is cleared at the next ``lclkN`` edge. From that edge
+  ``linkN_up`` is low, no credit is granted and every flit is ignored. A
+  request whose last flit was taken in the 4 ``lclkN`` cycles before
+  ``lrstN_n`` falls can be lost without a count in ``DISCARDSn``. No request
+  of link N is granted later than 2 ``lclkN`` cycles and 8 ``clk_core``
+  cycles after ``lrstN_n`` falls. The core
   side clears that link's queue state, counts the headers it discards in
   ``DISCARDSn``, and removes the link from the epoch check, so the other
   links keep running. A request of the link that has already been granted
