@@ -1008,8 +1008,8 @@ Scan chains are stitched by the flow per clock domain, so no chain changes
 clock and no lockup latch is needed. There are 16 chains, one per
 ``scan_in`` and ``scan_out`` pair. They are divided between the domains
 in proportion to their flip-flops, one per link domain of 490 flip-flops
-and twelve in ``clk_core`` of about 716, and each first stage of a
-synchronizer is followed by its own second stage. Within its stripe of the die a chain takes the
+and twelve in ``clk_core`` of 711 to 722 (run r31), and each first stage
+of a synchronizer is followed by its own second stage. Within its stripe of the die a chain takes the
 flip-flops of one clock net together (a clock gate's output or the
 domain's ungated clock), so that neighbours on a chain share a branch of
 the tree; ordered by location alone, the skew between branches needed

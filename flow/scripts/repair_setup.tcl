@@ -15,31 +15,62 @@ set port_net [[$block findBTerm test_mode] getNet]
 set slice_width [expr {[[$block getCoreArea] dx] / 4.0}]
 set core_left [[$block getCoreArea] xMin]
 
-# earlier repair buffers on the net are taken out first
-proc ocb_net_loads {net} {
+# Earlier repair buffers on the net are taken out first. Synthesis can also
+# share one inverter of test_mode among the four links' bypasses, which the
+# repairs leave alone as well: in run r31 one INVx1 drove them across the die
+# (479.8 ps at global route). Its loads are taken as inverted loads, and each
+# slice gets an inverter of its own behind its buffer.
+proc ocb_net_loads {net inverted} {
   set loads {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
       set out [[$inst findITerm Y] getNet]
-      lappend loads {*}[ocb_net_loads $out]
+      lappend loads {*}[ocb_net_loads $out [expr {[string match INV* $master] ? !$inverted : $inverted}]]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out
     } else {
-      lappend loads $iterm
+      lappend loads [list $iterm $inverted]
     }
   }
   return $loads
 }
 
 set test_loads [dict create]
-foreach iterm [ocb_net_loads $port_net] {
+set inverted_loads [dict create]
+foreach entry [ocb_net_loads $port_net 0] {
+  lassign $entry iterm inverted
   set box [[$iterm getInst] getBBox]
   set slice [expr {min(3, int(([$box xMin] - $core_left) / $slice_width))}]
-  dict lappend test_loads $slice $iterm
+  if {$inverted} {
+    dict lappend inverted_loads $slice $iterm
+  } else {
+    dict lappend test_loads $slice $iterm
+  }
+}
+
+set inverter_master [[ord::get_db] findMaster INVx3_ASAP7_75t_R]
+dict for {slice loads} $inverted_loads {
+  set inverter [odb::dbInst_create $block $inverter_master "test_mode_inverter_$slice"]
+  set net [odb::dbNet_create $block "test_mode_inverted_$slice"]
+  [$inverter findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inverter setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $inverter setPlacementStatus PLACED
+  dict lappend test_loads $slice [$inverter findITerm A]
+  puts "OCB: test_mode_inverter_$slice drives [llength $loads] pins"
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(OCB_TEST_MODE_BUFFER)]
