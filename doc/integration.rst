@@ -204,7 +204,7 @@ the band, the core starting 1.08 um above the die's south edge), and join
 every M9 strap of their net that they cross. From those crossings the
 block meets a static drop of 2% of the supply at the power of its
 sustained workload, with each register file at its Liberty view's 5.56 mW
-(run r28: 1.76%, 12.3 mV, at 134.9 mW). Fed at the north and south
+(run r31b: 1.28%, 8.96 mV, at 134.1 mW). Fed at the north and south
 edges alone it cannot: the specification (Power grid) gives the figures.
 The drop of the parent's grid up to the crossings is the parent's own
 share of the chip's limit. M8 and M9 over the block belong to its grid,
@@ -320,20 +320,19 @@ kept with the record of the run whose database the views are made from.
 Measured clocks
 ---------------
 
-Release 1.2 (run r30e) measured every figure below as release 1.1 did,
-since its ECO left the clock tree as it was. Run r28 (commit 2431e7f;
-``scripts/measure.sh`` on the sign-off's extracted parasitics): ``clk_core`` 329.0 ps of insertion at SS (mean
-282.6 ps over 8,602 flip-flops; the target is 350) and 234.6 ps at FF,
-73.4 ps of skew at SS and 76.7 ps at FF (at most 80); ``lclk0`` to
-``lclk3`` 123.8 to 182.5 ps of insertion and 12.3 to 41.9 ps of skew at
-SS, 78.6 to 129.5 ps and 9.5 to 39.6 ps at FF. Sign-off read a clock slew
-of 21.9 ps at TT and a port skew of 46.4 ps at most (the largest of its items, release 1.1 and 1.2 alike; earlier notes gave 27.5 ps, which is not run r28's figure). The register files' clock
-pins are scheduled offsets (``doc/offsets.rst``), the largest 57.8 ps. The
-skew of ``clk_core`` has little margin: it was 96.5 ps in run r26, whose
-tree was built by the same steps, since the global routes move its
-arrivals by about 9 ps a flip-flop from one route to the next. A parent
-balancing its tree to the block should take the latency from the timing
-models of the release run.
+Run r31b (release 1.3, ``scripts/measure.sh`` on the sign-off's extracted
+parasitics): ``clk_core`` 316.4 ps of insertion at SS (mean 265.2 ps over
+8,602 flip-flops; the target is 350) and 220.5 ps at FF, 76.2 ps of skew at
+SS and 69.4 ps at FF (at most 80); ``lclk0`` to ``lclk3`` 122.4 to 185.6 ps
+of insertion and 11.0 to 41.8 ps of skew at SS, 77.6 to 129.8 ps and 10.4
+to 42.2 ps at FF. Sign-off read a clock slew of 20.9 ps at TT and a port
+skew of 29.7 ps at most in the func mode. The register files' clock pins
+are scheduled offsets (``doc/offsets.rst``), the largest 49.7 ps. The skew
+of ``clk_core`` has little margin: it was 96.5 ps in run r26, whose tree
+was built by the same steps, since the global routes move its arrivals by
+about 9 ps a flip-flop from one route to the next. A parent balancing its
+tree to the block should take the latency from the timing models of the
+release run.
 
 Open items
 ----------
@@ -341,10 +340,8 @@ Open items
 The README gives the sign-off verdict of each release. These stand as
 known limits of the hand-off:
 
-- a change after release is placed on fill sites beside its pins, so a
-  change that needs more area than the fill near its logic, or more timing
-  repair than threshold-voltage swaps and delay buffers, needs a run from
-  placement;
+- a change after release needs a run of the whole flow; the ECO flow of
+  release 1.2 kept a released placement and is no longer in the build;
 - the swap ECO of the full flow still routes without the change ECO's
   handling of the clock nets' non-default rule, so it adds no buffer;
   slew misses are closed before detailed routing instead;

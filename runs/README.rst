@@ -423,3 +423,23 @@ tool read each figure.
      - 0 (router and deck)
      - 7,304.9 (sign-off)
      - `r30 <r30_change_eco.rst>`_
+   * - r31a
+     - d4ab7d1, empty build folder
+     - release 1.3's RTL and synchronizer placement, stopped at the global route: 148 pairs placed together (widest 1.404 um), 44 second stages moved to their first stage's leaf net, one shared INVx1 of test_mode at 479.8 ps of slew that no repair touches
+     - +45.1 (global route, with the 45 ps margin)
+     - 0
+     - +9.4 ps (tree's repair)
+     - 0
+     - \-
+     - \-
+     - `r31 <r31_release_1_3.rst>`_
+   * - r31b
+     - 0237bc1 (flow), 2e89fda (sign-off), empty build folder
+     - release 1.3: one test_mode inverter a slice; no overflow, no net over the split target, clean after eight detailed-route iterations (85 min), nothing for the ECO; signoff --record SIGNOFF PASS (28 passed), then --release; own checks passed, views built
+     - +22.4 (sign-off, SS func)
+     - 0
+     - +3.1 ps at FF (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 7,148.6 (sign-off)
+     - `r31 <r31_release_1_3.rst>`_
