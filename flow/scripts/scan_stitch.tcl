@@ -169,8 +169,8 @@ set lengths {}
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 dict for {clock chains} $domains {
   foreach chain $chains flops [order_chains [dict get $scan_flops $clock] [llength $chains]] {
-    # A chain must not end on the first stage of a synchronizer, whose output may
-    # be metastable when shifting stops, so the last other flop moves to the end.
+    # Each second stage follows its own first stage, so no chain ends on a first
+    # stage, whose output may be metastable when shifting stops.
     set paired {}
     foreach inst $flops {
       if {[string match *stage2_n_q* [$inst getName]]} {
