@@ -443,3 +443,13 @@ tool read each figure.
      - 0 (router and deck)
      - 7,148.6 (sign-off)
      - `r31 <r31_release_1_3.rst>`_
+   * - r32
+     - 48b78ba, clean clone, empty build folder and HOME
+     - make signoff: synthesis to clock tree bit for bit as r31b, the same detailed-route violations in each iteration, the same final netlist (databases differ in bytes); SIGNOFF PASS (28 passed, record within 2%)
+     - +22.4 (sign-off, SS func)
+     - 0
+     - +3.1 ps at FF (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 7,148.6 (sign-off)
+     - `r31 <r31_release_1_3.rst>`_

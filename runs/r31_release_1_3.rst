@@ -165,3 +165,18 @@ passed (0 failures), the synchronizer check passed (148 pairs, widest
 Not run or not judged here: no timing figure of the synchronizer pairs
 beyond the sign-off's slack (their hold slack is inside the worst figures
 above); the register files' timing rests on their typical view.
+
+r32: make signoff from a clean clone
+------------------------------------
+
+``make signoff`` in a clean clone of 48b78ba (flow inputs as 0237bc1) with
+an empty build folder and an empty ``HOME``. Synthesis, floorplan,
+placement and the clock tree gave r31b's databases bit for bit; the
+global-route database differs in bytes, as in run r29. Detailed routing
+gave the same violations after each iteration (24,548 to 0 in eight) and
+the final netlist is byte for byte r31b's, though the databases and the GDS
+differ in bytes. The sign-off gave ``SIGNOFF PASS ocb: 28 passed`` with
+every figure of r31b (``record`` within 2%; ``lock`` not applicable in a
+folder outside the project's). Its own checks passed: scan shift, reset X
+simulation, synchronizer check (148 pairs, widest 1.404 um) and
+``scripts/measure.sh`` with r31b's figures.

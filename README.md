@@ -53,9 +53,15 @@ passed` and wrote `runs/signoff.csv` (2e89fda). The own checks (scan
 shift, reset X simulation, synchronizer check, `scripts/measure.sh`)
 passed on r31b's final database and its views were built (`make
 own-checks views`). r31b ran from an empty build folder on a new machine,
-but in the working checkout, not in a clean clone, and `make signoff` as
-one command was not run; CI (`.ci/run`) passed on a clean clone of d0e22a8
-with an empty `HOME` in 27 minutes. Nothing is in `signoff/pending`.
+in the working checkout. Run r32 then ran `make signoff` in a clean clone
+of 48b78ba with an empty build folder and an empty `HOME`: the same
+detailed-route violations after each iteration, the same final netlist
+(the databases differ in bytes), and `SIGNOFF PASS ocb: 28 passed` with
+every figure as r31b's (`lock` not applicable outside the project's
+folder); see `runs/r31_release_1_3.rst` for its own checks. CI
+(`.ci/run`) passed on a clean clone of 48b78ba with an empty `HOME`. The
+head differs from r31b's flow inputs by one comment in `scan_stitch.tcl`
+(d1ad10c). Nothing is in `signoff/pending`.
 
 ## Earlier releases
 
