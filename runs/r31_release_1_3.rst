@@ -179,4 +179,5 @@ differ in bytes. The sign-off gave ``SIGNOFF PASS ocb: 28 passed`` with
 every figure of r31b (``record`` within 2%; ``lock`` not applicable in a
 folder outside the project's). Its own checks passed: scan shift, reset X
 simulation, synchronizer check (148 pairs, widest 1.404 um) and
-``scripts/measure.sh`` with r31b's figures.
+``scripts/measure.sh`` with r31b's figures. The views were built, and
+``make signoff`` ended with status 0 after 2 h 8 min.

@@ -58,7 +58,8 @@ of 48b78ba with an empty build folder and an empty `HOME`: the same
 detailed-route violations after each iteration, the same final netlist
 (the databases differ in bytes), and `SIGNOFF PASS ocb: 28 passed` with
 every figure as r31b's (`lock` not applicable outside the project's
-folder); see `runs/r31_release_1_3.rst` for its own checks. CI
+folder); its own checks passed, the views were built and the make ended
+with status 0 in 2 h 8 min (`runs/r31_release_1_3.rst`). CI
 (`.ci/run`) passed on a clean clone of 48b78ba with an empty `HOME`. The
 head differs from r31b's flow inputs by one comment in `scan_stitch.tcl`
 (d1ad10c). Nothing is in `signoff/pending`.
